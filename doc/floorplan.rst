@@ -110,7 +110,8 @@ The supplies are ``vccd1`` and ``vssd1``, the names of the macros' own supply pi
 * Standard-cell rails on met1 (0.48 um) follow every row.
 * Vertical met4 straps, 1.6 um wide every 27.6 um, run in the channels, gaps and strips. The macros block met4, so the straps stop at each macro's halo.
 * Horizontal met5 straps, 1.6 um wide every 54.4 um, cross the whole core. Over the upright banks they meet the macros' vertical met4 supply bars through via4.
-* The turned line buffers have their met4 bars horizontal, 1.74 um tall, where a regular met5 pitch rarely lands. The script reads the bars' placed positions from the database and lays one met5 strap over each bar (y = 1193.05, 1196.45, 1664.97 and 1668.37 um), across the core. The regular pitch is offset so that its straps keep clear of these four.
+* The turned line buffers have their met4 bars horizontal, 1.74 um tall, in two pairs of one ``vssd1`` and one ``vccd1`` bar 3.4 um apart, where a regular met5 pitch rarely lands. The script reads the bars' placed positions from the database and lays a pair of met5 straps right over each pair (centres at y = 1193.05 and 1196.45 um, and 1664.97 and 1668.37 um, on the floorplan of this netlist), across the core. A pair is laid by one ``add_pdn_stripe`` call, because pdngen keeps only one net's straps on a layer when single-net calls are mixed.
+* pdngen drops a strap that comes within about 3 um of another, so the regular pitch takes the offset that keeps its straps, of both nets, farthest from the turned bars (7.1 um between centres, 5.5 um of clear space). The floorplan stage checks both supplies with ``check_power_grid`` and stops on an open macro pin.
 * The block's supply pins are the met5 strap ends on the west and east edges, where the neighbours' grid joins.
 
 Clock plan
@@ -121,7 +122,21 @@ Clock plan
 Placement
 =========
 
-Global placement is driven by wire length alone, at a target density of 0.60 with one site of padding on each side of every cell. The lanes find their own channels because each lane's operands and results connect to the pins of its own two banks. Three earlier runs started each lane's registers, and each SRAM wrapper's ``read_data`` flops, spread over regions beside their banks. The placer holds a region as a fence and keeps every other cell out of it, which the channels cannot afford, and seeded starts without fences diverged (GPL-0307, overflow stuck near 0.23 with cells left on the macros). The run records give the details.
+Every unit starts global placement spread over the part of the core that it is given, and the placer runs from there without its own initial placement. The placer's initial placement works by wire length alone and pulled the lanes into one cloud over the middle of the core, far from their banks, which gave paths of 20 ns and more after repair. The start areas are:
+
+=========================================================  =============================================================================================
+Cells                                                      Start area
+=========================================================  =============================================================================================
+lanes 0 to 2                                               channel 1 over the lane's column, the gap west of it, and the south strip under the real bank
+lane 3                                                     channel 2 east of ``line1``, the gaps beside both bank3 macros, and the north strip over them
+``normalize``, ``twiddle_rom``, ``cordic``, ``phase_out``  the east strip beside rows A and B
+``ingest``                                                 the west strip beside ``line0``
+``line_buffer``                                            the read gap between the line buffers
+``config_ring``                                            the last 200 um of the north strip
+every other cell                                           channel 2 west of the bank3 pair
+=========================================================  =============================================================================================
+
+The synthesis keeps each instance a module of its own until mapping is done, so that every cell carries its unit's name and no register is shared between lanes. Fences were tried and dropped. The placer takes a region's bounding box as the fence and ignores the macros inside it, so a lane's L-shaped area cannot be expressed, and with single rectangles the channels alone are too small for a lane (about 146,000 um2 of padded cells against 128,000 um2 of channel). The target density is 0.60 with one site of padding on each side of every cell, which the placer raises to 0.72, the utilization of the free area.
 
 Global placement is a stage of its own (``2_1_global.odb``), which stitches the scan chains and checks supplies and constraints. Repair and legalization follow in ``2_place.odb``. Repair puts wire buffers along nets that cross the macros, so legalization may move a cell up to 800 um sideways and 500 um vertically.
 

@@ -22,7 +22,7 @@ Stages
    * - ``synth``
      - ``flow/synth.tcl``
      - ``build/synth/autofocus.v``
-     - flat synthesis at the slow corner
+     - synthesis at the slow corner, each instance mapped on its own, flattened at the end
    * - ``floorplan``
      - ``flow/autofocus/floorplan.tcl``, ``pdn.tcl``, ``flow/scan.tcl``
      - ``1_floorplan.odb``
@@ -30,7 +30,7 @@ Stages
    * - ``global``
      - ``flow/autofocus/global_place.tcl``
      - ``2_1_global.odb``
-     - global placement, scan stitching, constraint check
+     - seeded global placement, scan stitching, constraint check
    * - ``place``
      - ``flow/autofocus/place.tcl``
      - ``2_place.odb``

@@ -14,11 +14,14 @@ read_liberty -lib $slow_lib
 foreach lib [glob $tech/lib/sky130_sram_*_25C.lib] {
   read_liberty -lib $lib
 }
-read_slang --top $top {*}$::env(RTL_FILES)
+# Each instance stays a module of its own until mapping is done, so that
+# no register is merged across lanes and every cell keeps its unit's name
+# for the floorplan's regions.
+read_slang --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc -booth -arith_tree -extra-map +/choices/kogge-stone.v
+synth -top $top -noabc -booth -arith_tree -extra-map +/choices/kogge-stone.v
 
 # Flops take the name of the register bit they hold, so that equivalence
 # checks and the floorplan's queries (read_data) find them.
@@ -35,6 +38,10 @@ puts $handle "set_driving_cell sky130_fd_sc_hd__buf_4"
 puts $handle "set_load 0.005"
 close $handle
 abc -liberty $slow_lib -constr $constraints -D 12500 {*}$dont_use
+
+# FLATTEN
+yosys rename -enumerate -pattern cell% t:*
+flatten
 
 # CLEAN UP
 setundef -zero

@@ -214,6 +214,12 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # POWER GRID
 source [file join $block_dir pdn.tcl]
 
+# Every macro's supply pins must already reach the grid here, before any
+# cell is placed, so an open strap stops the floorplan rather than placement.
+foreach net {vccd1 vssd1} {
+  check_power_grid -net $net
+}
+
 # CHECKS AND SAVE
 read_mode func
 check_constraints floorplan 1

@@ -21,12 +21,93 @@ if {[llength $open_supplies]} {
   error "global: [llength $open_supplies] supply pins on no net, first [lrange $open_supplies 0 4]"
 }
 
+# SEEDED START
+# Each unit starts spread over the part of the core that the floorplan gives
+# it, and global placement then works from there without its own initial
+# placement, which would pull the lanes together by wire length alone.
+# Lanes 0 to 2 start in channel 1 over their column, the gap west of it with
+# the write registers and the south strip under the real bank's write edge.
+# Lane 3 starts in channel 2 east of the line buffers, the gaps beside its
+# banks' port-0 corners and the north strip over its write edges. GPL fences
+# take only a region's bounding box and ignore the macros inside it, so they
+# cannot hold these shapes.
+proc macro_box {role} {
+  global macro_roles
+  foreach {name pattern orient} $macro_roles {
+    if {$name ne $role} continue
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  error "global: no macro for $role"
+}
+
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set seed_boxes [dict create]
+set west_edge $core_x0
+foreach lane {0 1 2} {
+  lassign [macro_box bank${lane}_real] real_x0 real_y0 real_x1 real_y1
+  lassign [macro_box bank${lane}_imag] imag_x0 imag_y0 imag_x1 imag_y1
+  dict set seed_boxes [format $lane_pattern $lane] [list \
+    [list $west_edge $real_y1 $real_x1 $imag_y0] \
+    [list $west_edge $core_y0 $real_x0 $imag_y1] \
+    [list $real_x0 $core_y0 $real_x1 $real_y0]]
+  set west_edge $real_x1
+}
+lassign [macro_box bank2_real] east_x0 east_y0 east_x1 east_y1
+lassign [macro_box bank2_imag] row_b_x0 row_b_y0 row_b_x1 row_b_y1
+lassign [macro_box bank3_real] real_x0 real_y0 real_x1 real_y1
+lassign [macro_box bank3_imag] imag_x0 imag_y0 imag_x1 imag_y1
+lassign [macro_box line0] line0_x0 line0_y0 line0_x1 line0_y1
+lassign [macro_box line1] line1_x0 line1_y0 line1_x1 line1_y1
+dict set seed_boxes [format $lane_pattern 3] [list \
+  [list $line1_x1 $row_b_y1 $core_x1 $real_y0] \
+  [list $line1_x1 $real_y0 $real_x0 $real_y1] \
+  [list $real_x1 $real_y0 $imag_x0 $imag_y1] \
+  [list $real_x0 $real_y1 $core_x1 $core_y1]]
+dict set seed_boxes {^u_ingest\.} [list [list $core_x0 $line0_y0 $line0_x0 $core_y1]]
+dict set seed_boxes {^u_config_ring\.} [list [list [expr {$core_x1 - 200000}] $real_y1 $core_x1 $core_y1]]
+dict set seed_boxes {^u_(normalize|twiddle|cordic|phase_out)\.} [list [list $east_x1 $core_y0 $core_x1 $row_b_y1]]
+dict set seed_boxes {^u_line_buffer\.} [list [list $line0_x1 $line0_y0 $line1_x0 $line0_y1]]
+dict set seed_boxes {.} [list [list $core_x0 $row_b_y1 $line1_x1 $line0_y0]]
+
+expr {srand(1)}
+set seeded [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  dict for {pattern boxes} $seed_boxes {
+    if {![regexp $pattern [$inst getName]]} continue
+    set areas {}
+    set total 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set total [expr {$total + double($x1 - $x0) * ($y1 - $y0)}]
+      lappend areas $total
+    }
+    set pick [expr {rand() * $total}]
+    foreach box $boxes area $areas {
+      if {$pick <= $area} break
+    }
+    lassign $box x0 y0 x1 y1
+    $inst setLocation [expr {int($x0 + rand() * ($x1 - $x0))}] [expr {int($y0 + rand() * ($y1 - $y0))}]
+    $inst setPlacementStatus PLACED
+    dict incr seeded $pattern
+    break
+  }
+}
+dict for {pattern count} $seeded { puts "global: $count cells seeded for $pattern" }
+
 # GLOBAL PLACEMENT
-# Runs that started each lane and the capture flops in regions beside their
-# banks diverged (GPL-0307), so placement is driven by wire length alone.
 # One site of padding on each side leaves room for repair buffers.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
 
 # A placement that diverged leaves cells piled on the macros, and repair and
 # legalization then take hours, so such a run stops here.

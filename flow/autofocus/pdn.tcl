@@ -50,20 +50,29 @@ foreach role {line0 line1} {
 }
 if {[llength $turned_bars] == 0} { error "pdn: no horizontal met4 bars found on the line buffers" }
 
+# pdngen takes -offset as the strap's centre line. It drops a strap that
+# comes within about 3 um of another, so the regular straps of both nets,
+# every half pitch, are kept as far as the pitch allows from the turned bars,
+# and at least 5 um clear of their straps.
 set strap_offset ""
-for {set step 0} {$step < [expr {int($strap_pitch / 0.2)}]} {incr step} {
+set best_distance 0
+for {set step 0} {$step < [expr {int($strap_pitch / 2 / 0.2)}]} {incr step} {
   set offset [expr {$strap_width / 2 + $step * 0.2}]
-  set clear 1
-  for {set y [expr {$core_y0 + $offset}]} {$y < $core_y1} {set y [expr {$y + $strap_pitch}]} {
+  set nearest 1e9
+  for {set y [expr {$core_y0 + $offset}]} {$y < $core_y1} {set y [expr {$y + $strap_pitch / 2}]} {
     foreach bar $turned_bars {
       lassign $bar inst net y0 y1
-      if {$y + $strap_width / 2 + 3.0 > $y0 / 1000.0 - 2.0 && $y - $strap_width / 2 - 3.0 < $y1 / 1000.0 + 2.0} { set clear 0 }
+      set nearest [expr {min($nearest, abs($y - ($y0 + $y1) / 2000.0))}]
     }
   }
-  if {$clear} { set strap_offset $offset; break }
+  if {$nearest > $best_distance} {
+    set best_distance $nearest
+    set strap_offset $offset
+  }
 }
-if {$strap_offset eq ""} { error "pdn: no met5 offset clears the line buffers' bars" }
-puts [format "pdn: met5 straps every %.2f um from %.2f um above the core edge" $strap_pitch $strap_offset]
+if {$best_distance < $strap_width + 5.0} { error "pdn: no met5 offset clears the line buffers' bars" }
+puts [format "pdn: met5 straps every %.2f um, first centre %.2f um above the core edge, %.2f um from the nearest turned bar" \
+  $strap_pitch $strap_offset $best_distance]
 
 # CORE GRID
 # met1 rails on every row, met4 straps up the channels and strips (the macros
@@ -72,18 +81,26 @@ puts [format "pdn: met5 straps every %.2f um from %.2f um above the core edge" $
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.6 -offset 13.8
-add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_offset - $strap_width / 2}] -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 
-# Turned line buffers: their met4 bars run horizontally, so each bar gets a
-# met5 strap of its own right over it, across the core.
+# Turned line buffers: their met4 bars run horizontally in pairs of one
+# vssd1 and one vccd1 bar, so each pair gets a pair of met5 straps right over
+# it, across the core. A pair is laid by one call, because pdngen keeps only
+# one net's straps of a layer when single-net calls are mixed.
+set bar_centres {}
 foreach bar $turned_bars {
   lassign $bar inst net y0 y1
-  set center [expr {($y0 + $y1) / 2000.0}]
-  if {[info exists bar_done($net,$center)]} continue
-  set bar_done($net,$center) 1
-  puts [format "pdn: met5 strap on %s over the line buffers' bar at y %.2f" $net $center]
-  add_pdn_stripe -grid core -layer met5 -width $strap_width -nets $net -extend_to_boundary \
-    -offset [expr {$center - $core_y0 - $strap_width / 2}] -pitch $core_height -number_of_straps 1
+  dict set bar_centres [format %.3f [expr {($y0 + $y1) / 2000.0}]] $net
+}
+set centres [lsort -real [dict keys $bar_centres]]
+if {[llength $centres] % 2} { error "pdn: turned bars do not come in pairs: $centres" }
+foreach {lower upper} $centres {
+  set lower_net [dict get $bar_centres $lower]
+  if {$lower_net eq [dict get $bar_centres $upper]} { error "pdn: turned bars at $lower and $upper are both on $lower_net" }
+  set first [expr {$lower_net eq "vccd1" ? "POWER" : "GROUND"}]
+  puts [format "pdn: met5 pair over the turned bars at y %.2f (%s) and %.2f" $lower $lower_net $upper]
+  add_pdn_stripe -grid core -layer met5 -width $strap_width -spacing [expr {$upper - $lower - $strap_width}] \
+    -starts_with $first -extend_to_boundary -offset [expr {$lower - $core_y0}] -pitch $core_height -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
