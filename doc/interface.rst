@@ -72,13 +72,13 @@ Bits 31:18 are ignored when written. They hold status only in the word that an u
 Operations
 ----------
 
-=====================  ==============  =================================================================
+=====================  ===============  =================================================================
 ``ring_shift``         ``ring_update``  At a ``ring_clk`` edge
-=====================  ==============  =================================================================
-1                      x               shift: bit 31 takes ``ring_din``, bit n takes bit n + 1
-0                      1               update: the ring's configuration takes bits 17:0, the register takes {status, new configuration}
-0                      0               hold
-=====================  ==============  =================================================================
+=====================  ===============  =================================================================
+1                      x                shift: bit 31 takes ``ring_din``, bit n takes bit n + 1
+0                      1                update: the ring's configuration takes bits 17:0, the register takes {status, new configuration}
+0                      0                hold
+=====================  ===============  =================================================================
 
 ``ring_dout`` shows bit 0 of the register from the falling edge after each rising edge. A master writes a block by shifting 32 bits and then strobing an update. It reads the block by shifting the next 32 bits out.
 
@@ -103,11 +103,11 @@ Ring reset during a transfer                      The core discards the capture,
 Reset behaviour at the ports
 ============================
 
-=================  =======================================================================================================
-Reset              Port behaviour
-=================  =======================================================================================================
-``rst_n`` low      ``img_tready`` = 0, ``phase_tvalid`` = 0. Ring shifts and updates continue.
-after ``rst_n``    ``img_tready`` rises once the configuration transfer that follows the reset completes, at most 12 ``ring_clk`` periods after ``rst_n`` rises. The first sample accepted is sample 0 of line 0 of a tile.
-``ring_rst_n`` low ring shifts and updates are ignored, ``ring_dout`` is 0. Streams continue.
-after ring reset   the third ``ring_clk`` rising edge after ``ring_rst_n`` rises is the first that shifts or updates.
-=================  =======================================================================================================
+==================  =======================================================================================================
+Reset               Port behaviour
+==================  =======================================================================================================
+``rst_n`` low       ``img_tready`` = 0, ``phase_tvalid`` = 0. Ring shifts and updates continue.
+after ``rst_n``     the configuration transfer that follows the reset opens at the third ``ring_clk`` rising edge after ``rst_n`` rises. ``img_tready`` rises at the third or fourth ``clk`` rising edge after that one, 125 to 200 ns after ``rst_n``. The first sample accepted is sample 0 of line 0 of a tile.
+``ring_rst_n`` low  ring shifts and updates are ignored, ``ring_dout`` is 0. Streams continue.
+after ring reset    the third ``ring_clk`` rising edge after ``ring_rst_n`` rises is the first that shifts or updates.
+==================  =======================================================================================================

@@ -7,7 +7,6 @@ module autofocus_tb;
   localparam logic [17:0] DEFAULT_CONFIG = {4'd8, 8'd64, 6'd63};
   localparam real RING_HALF_NS = 25.0;
   localparam real RESET_NS = 200.0;        // minimum length of either reset
-  localparam real READY_LIMIT_NS = 600.0;  // img_tready after rst_n rises
   localparam int CASE_WORDS = 1 << 15;
   localparam int STALL_LIMIT = 60000;      // cycles without a transfer on any port
   localparam int ERROR_LIMIT = 40;
@@ -90,6 +89,7 @@ module autofocus_tb;
   int seed = 1;
   real period_ns = 12.5;
   real ring_phase_ns = 3.0;
+  real clk_half_ns = 6.25;
   int errors = 0;
   int cycle = 0;
   int last_activity = 0;
@@ -437,8 +437,6 @@ module autofocus_tb;
   endtask
 
   // STATUS
-  int tiles_base = 0;        // status tile count at the last core reset, -1 until read
-
   task automatic read_and_check_status(string where, int busy);
     logic [31:0] status;
     ring_read_status(status);
@@ -450,10 +448,8 @@ module autofocus_tb;
     if (busy >= 0 && status[20] !== busy[0]) fail($sformatf("status %s: busy %b, expected %0d", where, status[20], busy));
     // a held tile may already have its norm in status
     if (last_norm >= 0 && busy == 0 && int'(status[25:21]) != last_norm) fail($sformatf("status %s: norm %0d, expected %0d", where, status[25:21], last_norm));
-    // Whether a core reset clears the tile count is not stated, so the count is checked from the first read after it.
-    if (tiles_base < 0) tiles_base = (int'(status[31:26]) - tiles_done) & 63;
-    else if (int'(status[31:26]) != ((tiles_base + tiles_done) & 63))
-      fail($sformatf("status %s: tiles %0d, expected %0d", where, status[31:26], (tiles_base + tiles_done) & 63));
+    if (int'(status[31:26]) != (tiles_done & 63))
+      fail($sformatf("status %s: tiles %0d, expected %0d", where, status[31:26], tiles_done & 63));
   endtask
 
   // RING REQUESTS
@@ -519,11 +515,43 @@ module autofocus_tb;
   endtask
 
   // RESETS
+  // The transfer after a core reset opens on the third ring_clk edge after rst_n rises, and its request
+  // crosses into clk through two stages, so img_tready must rise on the third or fourth clk edge after it.
+  int core_ring_edges = 0;   // ring_clk rising edges since rst_n rose
+  int open_clk_edges = 0;    // clk rising edges since the third of them
+  bit ready_watch = 1'b0;
+  realtime core_released = 0.0;
+
+  always @(posedge ring_clk) begin
+    if (!rst_n) core_ring_edges = 0;
+    else if (core_ring_edges < 1000) core_ring_edges++;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || core_ring_edges < 3) open_clk_edges = 0;
+    else if (open_clk_edges < 1000) open_clk_edges++;
+  end
+
+  always @(negedge clk) begin
+    if (ready_watch && rst_n) begin
+      if (img_tready) begin
+        ready_watch = 1'b0;
+        if (core_ring_edges < 3 || open_clk_edges < 3 || open_clk_edges > 4)
+          fail($sformatf("img_tready rose %0.1f ns after rst_n, at ring_clk edge %0d and clk edge %0d after the third, expected clk edge 3 or 4",
+                         $realtime - core_released, core_ring_edges, open_clk_edges));
+        else
+          $display("[%t] img_tready rose %0.1f ns after rst_n, on clk edge %0d of the transfer", $realtime,
+                   $realtime - core_released, open_clk_edges);
+      end else if (open_clk_edges > 4) begin
+        ready_watch = 1'b0;
+        fail($sformatf("img_tready still low %0d clk edges after the third ring_clk edge", open_clk_edges));
+      end
+    end
+  end
+
   task automatic check_ready_rise();
-    realtime start = $realtime;
-    while (!img_tready && rst_n && $realtime - start < READY_LIMIT_NS + period_ns) @(posedge clk);
-    if (!img_tready && rst_n) fail($sformatf("img_tready still low %0.1f ns after rst_n rose", $realtime - start));
-    else if (rst_n) $display("[%t] img_tready rose %0.1f ns after rst_n", $realtime, $realtime - start);
+    core_released = $realtime;
+    ready_watch = 1'b1;
   endtask
 
   function automatic void clear_core_state();
@@ -534,7 +562,6 @@ module autofocus_tb;
     expect_short = 1'b0;
     expect_long = 1'b0;
     tiles_done = 0;
-    tiles_base = -1;
     last_norm = -1;
     ring_updates = 0;
   endfunction
@@ -562,7 +589,7 @@ module autofocus_tb;
     #(RESET_NS);
     if (core) rst_n = 1'b1;
     if (ring) ring_rst_n = 1'b1;
-    if (core) fork check_ready_rise(); join_none
+    if (core) check_ready_rise();
     $display("[%t] %s released", $realtime, reset_name(core, ring));
   endtask
 
@@ -600,13 +627,12 @@ module autofocus_tb;
     clear_core_state();
     clear_ring_state();
     // status defaults after power-up
-    tiles_base = 0;
     last_norm = 0;
     repeat (24) @(negedge clk);
     #0.5;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    fork check_ready_rise(); join_none
+    check_ready_rise();
     // the next operation lands on the third edge, the first that the ring accepts
     while (ring_edges < 2) @(posedge ring_clk);
     #1;
@@ -981,6 +1007,65 @@ module autofocus_tb;
     // after an odd and an even number of updates, once for both resets together
     for (int parity = 1; parity >= (core && ring ? 1 : 0); parity--) traffic_reset(core, ring, parity);
     transfer_sweep(core, ring, first, last, step);
+    if (core && !ring) test_mode_resets();
+  endtask
+
+  // TEST MODE RESETS
+  // The tester runs both clocks at 20 MHz and holds them low around a core reset, which then reaches
+  // every register only through its asynchronous clear. Round 0 starts from any handshake state, and
+  // rounds 1 and 2 leave an odd and an even number of transfers before the reset.
+  bit clocks_held = 1'b0;    // both clocks stop low while set
+
+  task automatic test_mode_resets();
+    int transfers = 0;
+    for (int round = 0; round < 3; round++) begin
+      tile_data tile = next_short();
+      int updates;
+      if (tile.config_word !== ring_config) transfers++;
+      send(tile, tile.config_word);
+      wait_output_idle();
+      // at least one transfer after the tile, so the status copy held before the reset is not the reset value
+      updates = (round == 2 ? 2 - transfers % 2 : 2 - (transfers + 1) % 2);
+      repeat (updates) ring_extra_update();
+      transfers += updates;
+      $display("[%t] test-mode reset after %0d transfers since the last", $realtime, transfers);
+      test_mode = 1'b1;
+      clocks_held = 1'b1;
+      while (clk || ring_clk) #1;
+      clk_half_ns = RING_HALF_NS;
+      #(RING_HALF_NS);
+      rst_n = 1'b0;
+      clear_core_state();
+      #(RESET_NS);
+      rst_n = 1'b1;
+      #(RING_HALF_NS);
+      clocks_held = 1'b0;
+      ring_wait(14);
+      check_reset_status($sformatf("test-mode reset %0d", round));
+      test_mode = 1'b0;
+      clk_half_ns = period_ns / 2.0;
+      // the reset's own transfer and the update just made
+      transfers = 2;
+    end
+    void'(queue_tile(next_short()));
+    wait_output_idle();
+    check_status("after the test-mode resets", 0);
+  endtask
+
+  // The first update after a core reset loads the status copy of the transfer that followed the reset.
+  task automatic check_reset_status(string where);
+    logic [31:0] word;
+    int first = ring_issued;
+    ring_push_word({14'($urandom), ring_config});
+    ring_push_update();
+    ring_push_word({14'($urandom), ring_config});
+    ring_go();
+    word = ring_word(first + 33);
+    $display("[%t] first status after %s: config %05h short %b long %b busy %b tiles %0d", $realtime, where,
+             word[17:0], word[18], word[19], word[20], word[31:26]);
+    if (word[17:0] !== ring_config) fail($sformatf("status after %s: configuration %05h, expected %05h", where, word[17:0], ring_config));
+    if (word[20:18] !== 3'b000) fail($sformatf("status after %s: short, long and busy %03b, expected 000", where, word[20:18]));
+    if (word[31:26] !== 6'd0) fail($sformatf("status after %s: tiles %0d, expected 0", where, word[31:26]));
   endtask
 
   // MAIN
@@ -991,12 +1076,19 @@ module autofocus_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
     ring_phase_ns = 2.0 + 0.1 * (seed % 31);
+    clk_half_ns = period_ns / 2.0;
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk 50 ns at +%0.1f ns", test_name, seed, period_ns, ring_phase_ns);
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(clk_half_ns);
+        if (clk || !clocks_held) clk = ~clk;
+      end
       begin
         #(ring_phase_ns);
-        forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+        forever begin
+          #(RING_HALF_NS);
+          if (ring_clk || !clocks_held) ring_clk = ~ring_clk;
+        end
       end
     join_none
     load_cases();

@@ -16,7 +16,7 @@ The picture is the floorplan with its macros and power grid (run `floorplan`, co
 | per-tile overhead at 8 passes | stated in the plan | 10,539 cycles (1,059 + 1,185 N) | bench workload (ef8d864) |
 | testbench on RTL | 12 runs pass | 12 of 12 pass, about 12 to 19 s | signoff `bench` (ef8d864) |
 | coverage of lines and branches | 90% | passes | signoff `coverage` (ef8d864) |
-| mutants | 26 of 30, 14 of 20 | 23 of 30, 17 of 20 (open) | signoff `mutants` (ef8d864), runs/mutants.rst |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 (open) | signoff `mutants` (commit of this change), runs/mutants.rst |
 | cells | about 38,000 (estimate) | 63,132 at four lanes | signoff `size` on build/synth/autofocus.v (ef8d864) |
 | starting utilization | 45% | 44.93% to 45.03% | floorplan, build/autofocus/outline.txt |
 | outline | 1.5 wide to 1 tall | core 2508.38 x 1672.80 um | floorplan (doc/floorplan.rst) |
@@ -63,6 +63,6 @@ Model and cases:
 
 - Clock tree, routing, fill, GDS and hand-off views have not been run on the full design; `make signoff` has not been run end to end.
 - Placement: the legalized database misses the placement timing goal by far (WNS -20.07 ns against -0.625 ns), and the grid leaves vccd1 open at both turned line buffers. Both are in runs/placement.rst.
-- Mutants: 23 of 30 caught against a bar of 26. The ten survivors are analysed in `runs/mutants.rst`.
+- Mutants: 25 of 30 caught against a bar of 26. The survivors are analysed in `runs/mutants.rst`.
 - Size: 63,132 cells at four lanes against the requirements' estimate of about 38,000. The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
 - The SRAM macros have a typical Liberty view only, so every timing figure that involves them is an estimate, derated 10% each way.
