@@ -20,7 +20,7 @@ export TECH_DIR := $(TECH)
 export TOP
 export THREADS
 
-.PHONY: all tech synth floorplan global place signoff ci-global place-report ci ci-signoff check-floorplan check-modes clean FORCE
+.PHONY: all tech synth floorplan global place signoff own-checks check-scan check-reset ci-global place-report ci ci-signoff check-floorplan check-modes clean FORCE
 all: place-report
 
 # CONTENT STAMPS
@@ -40,7 +40,7 @@ $(STAMPS)/floorplan: $(SYNTH)/$(TOP).v flow/outline.tcl flow/autofocus/setup.tcl
 	$(stamp)
 $(STAMPS)/global: $(BLOCK)/1_floorplan.odb flow/autofocus/global_place.tcl flow/scan.tcl FORCE
 	$(stamp)
-$(STAMPS)/place: $(BLOCK)/2_1_global.odb flow/autofocus/place.tcl FORCE
+$(STAMPS)/place: $(BLOCK)/2_1_global.odb flow/autofocus/place.tcl flow/fanout.tcl FORCE
 	$(stamp)
 $(STAMPS)/place-report: $(BLOCK)/2_place.odb flow/report_place.tcl scripts/layout_picture.py FORCE
 	$(stamp)
@@ -89,10 +89,25 @@ $(BLOCK)/place_report.done: $(STAMPS)/place-report
 include flow/stages.mk
 
 # SIGN-OFF
-# The whole run: every stage to GDS and the views, the flow's own checks,
-# then signoff in every mode and corner.
-signoff: views flow-checks
-	signoff run signoff/$(TOP).toml
+# The whole run: every stage to GDS and the views, signoff in every mode and
+# corner, then the project's own checks. Every check runs even when an
+# earlier one fails, and the target fails if any did.
+signoff: views
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# Scan shift through every chain and the four-state reset simulation, on
+# the final netlist (and on the synthesized one for reset).
+check-scan: $(BLOCK)/6_final.gds
+	scripts/scan_shift $(BLOCK)/6_final.odb $(BUILD)/checks --chains $(BLOCK)/scan_chains.txt
+
+check-reset: $(BLOCK)/6_final.gds
+	scripts/reset_sim $(SYNTH)/$(TOP).v $(BUILD)/checks/synth
+	scripts/reset_sim $(BLOCK)/6_final.odb $(BUILD)/checks/final
+
+own-checks: flow-checks check-scan check-reset check-floorplan
 
 # CHECKS
 # The placement stage itself stops on an unconstrained endpoint, a constraint

@@ -127,19 +127,43 @@ proc connect_chain {number chain} {
     if {$previous eq "NULL"} { error "scan: [$inst getName] has no Q net" }
   }
 
-  # scan_out is tied low in the RTL, so its tie cell is removed and the
-  # port takes the chain's last Q.
+  # scan_out is tied low in the RTL, through a tie cell and the buffer that
+  # synthesis put before the port. The port takes the chain's last Q, and
+  # the cells left driving nothing are removed, the tie cell only when no
+  # other pin uses it.
   set port [$block findBTerm "scan_out\[$number\]"]
   set old [$port getNet]
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *conb* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-    }
-  }
   $port disconnect
+  remove_undriven_cone $old
   $port connect $previous
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+}
+
+proc remove_undriven_cone {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match *buf* $master] && ![string match *conb* $master]} {
+      error "scan: unexpected driver $master on scan_out net [$net getName]"
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || $other eq $net} continue
+      if {[$iterm isOutputSignal]} return
+      if {[$iterm isInputSignal]} { set next $other }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 proc scan_stitch {core_clock ring_clock core_chains first_stage_pattern report} {

@@ -5,6 +5,12 @@ source [file join $block_dir setup.tcl]
 load_stage 2_1_global
 use_cells_for place
 
+# SCAN ENABLE TREE
+# scan_en reaches every flop and clock gate. It gets a buffer tree by
+# location before repair, which would otherwise grow it one buffer at a time.
+source [file join $flow_dir fanout.tcl]
+build_fanout_tree scan_en 40 sky130_fd_sc_hd__buf_8
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -1,0 +1,126 @@
+==================================
+Scan shift and four-state reset
+==================================
+
+Two gate-level simulations in Icarus Verilog, with the kit's functional cell models, the project's clock-gate model and the SRAM models from ``tb/models``. Flops have 1 ns from clock to Q and every other cell has none, so the clock network settles before any flop output moves.
+
+* ``scripts/scan_shift`` traces every chain from ``scan_in[n]`` through the SCD pins to ``scan_out[n]`` and compares it with the flow's stitching report (``scan_chains.txt``). It then shifts its own pseudo-random sequence into each chain for three chain lengths plus 64 cycles at 50 ns (``test_mode`` and ``scan_en`` high, both resets held inactive), strobes ``scan_out`` before each rising and each falling edge, and compares every strobe after the chain has filled with a model of the chain as stitched. A chain that ends on the falling-edge ``ring_dout`` register shows each bit half a cycle earlier, and the model follows that.
+* ``scripts/reset_sim`` starts with every flop and memory unknown, runs ``clk`` at 12.5 ns and ``ring_clk`` at 50 ns in functional mode, and asserts both resets together, then ``rst_n`` alone, then ``ring_rst_n`` alone, each for 200 ns. Each assertion falls 0.3 ns after a rising ``clk`` edge and 3.55 ns after a falling ``ring_clk`` edge, so a reset value seen within 12 ns is the asynchronous reset's work and not a clock's.
+
+The reset bench checks the following, sampled every nanosecond:
+
+=========================================  ===========================================
+Rule                                       Judged
+=========================================  ===========================================
+``img_tready`` and ``phase_tvalid`` low    from 3 ns after ``rst_n`` falls to its rise
+``ring_dout`` low                          from 3 ns after ``ring_rst_n`` falls to its rise
+every one-bit output 0 or 1                from the end of the first reset onwards
+``phase_tvalid`` never high                the whole run (no image input is given)
+``img_tready`` high                        within 600 ns (12 ``ring_clk`` periods) of ``rst_n`` rising
+=========================================  ===========================================
+
+Inputs
+======
+
+The runs use the globally placed database built with the kept-hierarchy synthesis: 77,891 instances in its netlist (62,545 cells, ten macros, 15,346 taps) and 8,628 scan flops in seven chains of 1,219 or 1,220 on ``clk`` and one of 92 on ``ring_clk``. The stitched netlist was written from ``2_1_global.odb`` with ``write_verilog``, as the flow writes its stage netlists. Both the database and the synthesized netlist were copied before the runs, because the flow was rebuilt while they ran.
+
+An earlier database of the flattened synthesis (8,320 scan flops, chains of 1,175, 1,176 and 92) gave the same verdicts on the netlist as written, on the corrected copy and on the swapped and tied copies.
+
+Scan shift
+==========
+
+The netlist as written fails on every chain:
+
+.. code-block:: text
+
+   FAIL  chain 0: scan_out[0] has 2 drivers: _53267_/X (sky130_fd_sc_hd__buf_2), lane[2].u_lane.g_copy[11].element[0]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_1)
+   chain 0: 1219 flops, 5011 strobes compared, 2518 mismatches, 2518 unknown, FAIL, first at cycle 1218 before fall: x for 1
+   chain 7: 92 flops, 7266 strobes compared, 3596 mismatches, 3596 unknown, FAIL, first at cycle 92 before rise: x for 1
+
+Synthesis ties ``scan_out`` low through a ``conb_1`` and then ``insbuf`` puts a ``buf_2`` between the tie and each port. The stitching removes a tie cell only where it drives the port directly, so the eight buffers stay. The port moves to the last flop's Q net, and each buffer is left driving a floating net that still carries the port's name. ``write_verilog`` then writes both the buffer's output and ``assign scan_out[n] = Q`` onto the same wire, so every 1 that leaves a chain reads as X. Every stage netlist and the views' netlist are written the same way, so they carry the clash too. The stitching should delete such a buffer when its net has no other load (and the tie cell once nothing else uses it, since it also feeds ``phase_tdata[0]``), and the chains should then be simulated again on the database itself.
+
+With the eight buffers deleted from a copy of the netlist, every chain passes:
+
+=====  ========  =====  ================  ==========  =======
+Chain  Clock     Flops  Strobes compared  Mismatches  Unknown
+=====  ========  =====  ================  ==========  =======
+0      clk       1,219  5,011             0           0
+1      clk       1,219  5,011             0           0
+2      clk       1,220  5,009             0           0
+3      clk       1,219  5,011             0           0
+4      clk       1,220  5,009             0           0
+5      clk       1,219  5,011             0           0
+6      clk       1,220  5,009             0           0
+7      ring_clk  92     7,266             0           0
+=====  ========  =====  ================  ==========  =======
+
+The run shifts 3,724 cycles. It takes 290 to 400 s alone on one core and 410 to 530 s with four runs side by side. Compilation takes about 5 s of that.
+
+Bad inputs
+----------
+
+Each copy below was made from the corrected netlist, and each run exited with 1.
+
+=============================================  ===========================================================================
+Copy                                           Seen
+=============================================  ===========================================================================
+SCD of flop 100 of chain 2 and flop 700 of     trace: chain 2 reaches ``scan_out[5]`` after 619 flops, chain 5 reaches
+chain 5 exchanged                              ``scan_out[2]`` after 1,820; simulation: 3,076 and 2,509 strobes differ
+SCD of flop 500 of chain 4 tied to 0           trace: path ends after 500 flops, 720 flops on no chain; simulation:
+                                               2,512 strobes differ on chain 4
+``inv_1`` inserted ahead of SCD of flop 300    trace: one inverting link; simulation: all 5,011 strobes of chain 1 differ
+of chain 1
+report with chain 6 one flop longer            trace: 1,220 flops against 1,221; simulation: 2,553 strobes differ
+missing netlist, missing report, report        stops at once with the file or line named
+with an unread line
+=============================================  ===========================================================================
+
+After the fix
+-------------
+
+The stitching now removes the buffer and the tie cell behind each ``scan_out`` once nothing else uses them (``remove_undriven_cone`` in ``flow/scan.tcl``). On the globally placed database of the rebuilt flow (77,883 instances, eight fewer) the netlist as written passes on every chain, with no second driver:
+
+.. code-block:: text
+
+   chain 0: 1219 flops, 5011 strobes compared, 0 mismatches, 0 unknown, pass
+   chain 7: 92 flops, 7266 strobes compared, 0 mismatches, 0 unknown, pass
+   scan_shift: 329 s
+   scan_shift: PASS
+
+Reset
+=====
+
+Both netlists pass:
+
+======================================================  ===================  ===================
+Figure                                                  Synthesized          Stitched
+======================================================  ===================  ===================
+watched outputs before the first reset                  all X                all X
+every watched output known after both resets assert     13.3 ns              13.3 ns
+``img_tready`` rises after both resets                  150.8 ns             150.8 ns
+``img_tready`` rises after ``rst_n`` alone              150.8 ns             150.8 ns
+run time, one core                                      9 to 36 s            18 to 39 s
+======================================================  ===================  ===================
+
+``phase_tlast`` has no reset and is the last output to become known, at the first ``clk`` edge after the assertion. ``img_tready`` rises about three ``ring_clk`` periods after ``rst_n``, well inside the 12 allowed.
+
+Bad inputs: with ``RESET_B`` of the ``phase_tvalid`` register tied high in a copy of the synthesized netlist, the bench reports ``phase_tvalid not low in core reset`` from 510.1 ns (phase_tvalid X) until the next ``clk`` edge loads a 0, and exits with 1. With ``RESET_B`` of the ``ring_dout`` register tied high in a copy of the stitched netlist, it reports ``ring_dout not low in ring reset`` at 44 samples, until the next falling ``ring_clk`` edge loads a 0, and exits with 1.
+
+Not checked
+===========
+
+* Timing of any kind. Cells have no delay apart from 1 ns from clock to Q, and hold on the scan paths is left to the shift mode's constraints.
+* Capture mode, and shift on the routed netlist, which does not exist yet. Buffers that repair or hold fixing put on a scan path are followed by the trace, and inverters are reported.
+* The order of flops within a chain. A shift register cannot show it, and the stitching report gives only each chain's length and last flop.
+* The data outputs in the reset run (``phase_tdata``, and ``scan_out`` in functional mode), the SRAM contents and the datapath registers without reset, which stay unknown by design.
+* Resets shorter than the minimum, reset release close to a clock edge, and a reset that arrives during a tile or a ring transfer. The synchronizers' metastability is not modelled.
+
+Commands
+========
+
+.. code-block:: text
+
+   scripts/scan_shift [--chains build/autofocus/scan_chains.txt] [NETLIST or ODB] [OUT]
+   scripts/reset_sim [NETLIST or ODB] [OUT]
+
+The defaults are ``build/autofocus/6_final.v`` for the scan shift, ``build/synth/autofocus.v`` for the reset run and ``build/checks`` for the results. Each script writes its bench, pattern, strobes and log to its own folder under ``OUT`` and ends with ``PASS`` or ``FAIL``.
