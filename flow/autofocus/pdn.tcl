@@ -121,3 +121,24 @@ dict for {key role} $grids {
 }
 
 pdngen
+
+# SUPPLY PINS
+# pdngen makes every met5 strap a pin over its whole length. The block's
+# supply pins are the strap ends on the west and east edges, where the
+# neighbours' grid joins, so only the end shapes stay and the IR analysis
+# feeds the grid there.
+foreach net {vccd1 vssd1} {
+  set ends 0
+  foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMax] - [$box xMin] > 2 * [um $strap_width]} {
+        odb::dbBox_destroy $box
+      } else {
+        incr ends
+      }
+    }
+  }
+  if {$ends == 0} { error "pdn: no strap-end pins left on $net" }
+  puts "pdn: $ends strap-end pins on $net"
+}
+
