@@ -17,15 +17,15 @@ The specification defines starting utilization as the synthesized standard-cell 
 
 ``flow/outline.tcl`` does this at the start of the floorplan from the netlist in the database, and writes the figures to ``build/autofocus/outline.txt``. The die adds 10.12 um on the west and east sides and 10.88 um on the south and north sides for the pins.
 
-==============================  ===============
-Quantity                        Value
-==============================  ===============
-standard-cell area *A*          505,210 um2
-macros with halos *B*           3,072,555 um2
-core                            2508.38 x 1672.80 um
-die                             2528.62 x 1694.56 um
-utilization as defined          44.97%
-==============================  ===============
+======================  ====================
+Quantity                Value
+======================  ====================
+standard-cell area *A*  505,210 um2
+macros with halos *B*   3,072,555 um2
+core                    2508.38 x 1672.80 um
+die                     2528.62 x 1694.56 um
+utilization as defined  44.97%
+======================  ====================
 
 The outline is recomputed on every synthesis until RTL freeze, when it is fixed.
 
@@ -34,18 +34,18 @@ Halos
 
 The halo is the pin-access corridor of a macro edge and is kept free of cells. We size it from the signals that cross the edge. Each signal pin whose net reaches another pin is counted on the nearest edge of the macro, and the corridor must hold one routing track per signal along that edge: met3 (0.68 um pitch) beside a horizontal edge and met4 (0.92 um pitch) beside a vertical edge. Horizontal halos are rounded up to whole rows. Port 0's read data has a net but no load and is not counted.
 
-=====================  ==============================  =======  =========
-Macro edge (R0)        Signals                         Count    Halo
-=====================  ==============================  =======  =========
-2 KB bottom            din0, wmask0, addr0, addr1      40       27.20 um
-2 KB top               dout1, addr1, clk1              35       24.48 um
-2 KB left              addr0, csb0, web0, clk0         10       9.20 um
-2 KB right             addr1, csb1                     6        5.52 um
-1 KB bottom (turned)   din0, wmask0, addr, clk0        42       38.64 um
-1 KB top (turned)      dout1, addr1, clk1              34       31.28 um
-1 KB left (turned)     addr0, csb0, web0               9        8.16 um
-1 KB right (turned)    addr1, csb1                     4        2.72 um
-=====================  ==============================  =======  =========
+====================  ==========================  =====  ========
+Macro edge (R0)       Signals                     Count  Halo
+====================  ==========================  =====  ========
+2 KB bottom           din0, wmask0, addr0, addr1  40     27.20 um
+2 KB top              dout1, addr1, clk1          35     24.48 um
+2 KB left             addr0, csb0, web0, clk0     10     9.20 um
+2 KB right            addr1, csb1                 6      5.52 um
+1 KB bottom (turned)  din0, wmask0, addr, clk0    42     38.64 um
+1 KB top (turned)     dout1, addr1, clk1          34     31.28 um
+1 KB left (turned)    addr0, csb0, web0           9      8.16 um
+1 KB right (turned)   addr1, csb1                 4      2.72 um
+====================  ==========================  =====  ========
 
 The line buffers are turned by 90 degrees, so their bottom and top edges run vertically and take the met4 pitch, while their left and right edges run horizontally and take whole rows. The script computes the same figures from the netlist and the orientation, so a change of pin use moves the halo with it.
 
@@ -56,49 +56,49 @@ Macro rows
 
 From south to north:
 
-==================  ==========================================  ============  ============
-Band                Content                                     y (um)        Height (um)
-==================  ==========================================  ============  ============
-south strip         row A write edges, clk and rst_n            10.88         28.78
-row A               bank0_real, bank1_real, bank2_real in R0    39.66         416.54
-channel 1           lanes 0 to 2, capture flops of rows A, B    456.20        163.06
-row B               bank0_imag, bank1_imag, bank2_imag in MX    619.26        416.54
-channel 2           lane 3, shift unit, sequencer               1035.80       155.02
-row C               line0 R270, line1 R90, bank3 pair in MX     1190.82       479.78
-north strip         line buffer address edges, bank3 writes     1670.60       13.08
-==================  ==========================================  ============  ============
+===========  ========================================  =======  ===========
+Band         Content                                   y (um)   Height (um)
+===========  ========================================  =======  ===========
+south strip  row A write edges, clk and rst_n          10.88    28.78
+row A        bank0_real, bank1_real, bank2_real in R0  39.66    416.54
+channel 1    lanes 0 to 2, capture flops of rows A, B  456.20   163.06
+row B        bank0_imag, bank1_imag, bank2_imag in MX  619.26   416.54
+channel 2    lane 3, shift unit, sequencer             1035.80  155.02
+row C        line0 R270, line1 R90, bank3 pair in MX   1190.82  479.78
+north strip  line buffer address edges, bank3 writes   1670.60  13.08
+===========  ========================================  =======  ===========
 
 Every macro top edge sits 0.8 um above a multiple of 6.9 um, which lines the macro pins up with the routing grid. Row A is placed from the south edge upwards and row C from the north edge downwards, each rounded to the next allowed height outwards. Row B takes 52% of the height left between them for channel 1, because channel 1 holds three lanes and channel 2 one lane with the shift unit and sequencer. The bank3 pair sits at the line buffers' bottom edge, so above it the north strip is 75.18 um tall and holds bank3's write registers.
 
 In rows A and B the three bank columns start at the same x, so each lane in channel 1 lies over its own column. Each column has a gap of about 100 um to its west, beside the port-0 corner of both banks, for the write registers.
 
-=============================  ============  ==========
-Gap                            x (um)        Width (um)
-=============================  ============  ==========
-west of bank0                  10.12         99.82
-bank0 to bank1                 793.04        100.28
-bank1 to bank2                 1576.42       99.82
-east strip over rows A and B   2359.34       159.16
-row C west strip (ingest)      10.12         106.72
-line0 to line1 (read gap)      514.34        106.66
-line1 to bank3_real            1018.50       68.02
-bank3_real to bank3_imag       1769.62       60.26
-=============================  ============  ==========
+============================  =======  ==========
+Gap                           x (um)   Width (um)
+============================  =======  ==========
+west of bank0                 10.12    99.82
+bank0 to bank1                793.04   100.28
+bank1 to bank2                1576.42  99.82
+east strip over rows A and B  2359.34  159.16
+row C west strip (ingest)     10.12    106.72
+line0 to line1 (read gap)     514.34   106.66
+line1 to bank3_real           1018.50  68.02
+bank3_real to bank3_imag      1769.62  60.26
+============================  =======  ==========
 
 In row C the two line buffers face each other with their data-out edges across the read gap, which holds the read capture flops and the shift unit's input. ``line0`` writes from the west strip, where ``ingest`` sits by the image pins. The two gaps east of ``line1`` carry lane 3's write buses up to the north strip and are at least 60 um wide. ``bank3_imag`` is flush with its 5.52 um halo at the east edge, so no row is left beside it.
 
 Pins
 ====
 
-=====================================  ======  ==================================
-Ports                                  Edge    Place
-=====================================  ======  ==================================
-``img_*``                              west    across row C, beside ``ingest``
-``phase_*``                            east    across rows A and B
-``ring_*``                             north   the last 200 um before the east end
-``clk``, ``rst_n``                     south   mouth of the bank1 to bank2 gap
-``test_mode``, ``scan_en``, ``scan_*``  south   the same gap mouth
-=====================================  ======  ==================================
+======================================  =====  ===================================
+Ports                                   Edge   Place
+======================================  =====  ===================================
+``img_*``                               west   across row C, beside ``ingest``
+``phase_*``                             east   across rows A and B
+``ring_*``                              north  the last 200 um before the east end
+``clk``, ``rst_n``                      south  mouth of the bank1 to bank2 gap
+``test_mode``, ``scan_en``, ``scan_*``  south  the same gap mouth
+======================================  =====  ===================================
 
 The middle of the south edge (x = 1264 um) lies under ``bank1_real``. The nearest gap mouth is the one between ``bank1_real`` and ``bank2_real`` at x = 1626 um (362 um away, against 421 um for the gap west of ``bank1_real``), so the clock root turns north into channel 1 at once. Signal pins are on met3 on the west and east edges and on met2 on the north and south edges.
 

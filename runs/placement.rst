@@ -1,6 +1,6 @@
-=========================
+==========================
 Placement on the floorplan
-=========================
+==========================
 
 Runs on the full netlist (62,094 cells after the adder mapping, 63,132 before), core 2508.38 x 1672.80 um, eight threads.
 
@@ -30,13 +30,13 @@ The cause is the start, not the floorplan: the seeded cells pull their nets' oth
 
 The slack is before any buffering: the core reset and ``scan_en`` each drive more than 8,000 pins. The eight chains were stitched (seven of 1,174 to 1,176 flops on ``clk``, one of 92 on ``ring_clk`` ending on the falling-edge ``ring_dout`` register), every mode's constraints were clean, and ``signoff --early`` on this database passed (lock, placement taps, constrained, exceptions, sdc).
 
-==========================  ===================  ======================
-Figure                      Seeded regions       Plain
-==========================  ===================  ======================
-global placement            diverged, stopped    converged
-cells on macros after GP    621                  260
-stage time                  over 45 min          about 3 min
-==========================  ===================  ======================
+========================  =================  ===========
+Figure                    Seeded regions     Plain
+========================  =================  ===========
+global placement          diverged, stopped  converged
+cells on macros after GP  621                260
+stage time                over 45 min        about 3 min
+========================  =================  ===========
 
 Repair and legalization
 =======================
@@ -65,13 +65,67 @@ Timing of the legalized database (``2_3_detail.odb``), read again with the commi
 
 The worst clk path ends in lane 3's multiplier. It was not analysed before the session ended, nor the congestion map. Likely causes to check first: lane 3 placed away from its banks now that no region holds it, and the 13,651 repair buffers on long nets across the macros.
 
-======================  ==============  ==============
-Figure                  Global (CI)     Legalized
-======================  ==============  ==============
-WNS func, slow          -252.5 ns       -20.07 ns
-TNS                     -170,631 ns     -4,401 ns
-hold, fast              \-              +0.103 ns
-grid                    \-              vccd1 open at both line buffers
-======================  ==============  ==============
+==============  ===========  ===============================
+Figure          Global (CI)  Legalized
+==============  ===========  ===============================
+WNS func, slow  -252.5 ns    -20.07 ns
+TNS             -170,631 ns  -4,401 ns
+hold, fast      \-           +0.103 ns
+grid            \-           vccd1 open at both line buffers
+==============  ===========  ===============================
 
 The placement goal (WNS of -0.625 ns or better) is missed by far.
+
+Seeded start, per-instance synthesis and the scan enable tree
+=============================================================
+
+The picture of the plain placement showed why the legalized timing was so far off: every lane was smeared over half of the core, lane 2 partly over bank 0's column and lane 0 along the west edge and in channel 2. Two changes hold each lane to its column:
+
+* Synthesis keeps each instance a module of its own until mapping (``read_slang --keep-hierarchy``, cells renamed per module, flattened after ABC). Every cell now carries its unit's name, and no register is merged across lanes any more (290 more flops, 515,806 um2 against 502,308 um2).
+* Global placement starts every unit spread over its own area of the floorplan and skips the placer's initial placement (table in doc/floorplan.rst). Fences were tried first and failed at once: the placer takes a region's bounding box, so lane 0's fence covered both of its banks and 31,089 cells ended on macros.
+
+Repair took 65 minutes because ``scan_en`` was one net of 8,700 pins, so every resized flop made the timer visit all of them again (seen by sampling the running process: ``FindNetCaps`` under ``GraphDelayCalc::findDelays``). Placement now splits ``scan_en`` by location into 264 buffers in two levels before repair (``flow/fanout.tcl``). The same repair then takes 15 minutes, and the whole place stage 16.
+
+.. code-block:: text
+
+   global: 11495 cells seeded for ^lane\\\[0\\\]\.u_lane\.
+   place: 170 of 62535 cells on macros after global placement
+   fanout: scan_en split by 264 buffers in 2 levels
+   [INFO RSZ-0038] Inserted 9823 buffers in 8843 nets.
+   max displacement          390.1 u
+   [INFO PSM-0040] All shapes on net vccd1 are connected.
+   [INFO PSM-0040] All shapes on net vssd1 are connected.
+   place: worst setup slack -7.585 ns, total -1559.452 ns
+
+==============================  ===========  =======================
+Figure                          Plain start  Seeded start
+==============================  ===========  =======================
+cells on macros (GP)            260          170
+global placement                3 min        33 s
+repair and legalization 65 min  15 min
+WNS func, slow                  -20.07 ns    -7.585 ns
+TNS                             -4,401 ns    -1,559 ns
+grid                            vccd1 open   both supplies connected
+==============================  ===========  =======================
+
+Paths that remain
+-----------------
+
+The worst paths are now logic depth inside the lanes, with 2 to 4 ns of wire on top. Worst slack by group on the legalized database (every lane alike):
+
+===============================================================  ========  =========
+Start to end                                                     WNS (ns)  Endpoints
+===============================================================  ========  =========
+``m2_negate`` to ``product_re`` (carry-save, 33-bit add, shift)  -7.59     127
+``m2_negate`` to ``product_im``                                  -5.33     102
+``b_re`` to ``bc_high`` (16 by 8 half product)                   -5.19     48
+``b_im`` to ``bd_high``                                          -4.70     45
+``result_im`` to ``u_sequencer.held_sum_im``                     -4.04     8
+``sum_keep`` to ``sum_re``, ``sum_im`` (column accumulators)     -2.25     21 each
+``u_shift.sweep_kind`` to ``read_address``                       -2.23     4
+``u_sequencer.scratch`` to ``scratch_write_data``                -1.81     11
+``u_config_ring.ring_dout`` to ``ring_dout`` (port)              -1.56     1
+``u_cordic`` iterations                                          -1.06     3
+===============================================================  ========  =========
+
+A half-product path has about 30 cells, mostly small XOR and AOI cells at 0.4 to 0.9 ns each, and only a few wire buffers. Timed without wires on the synthesized netlist, ABC's delay target decides much of it: at ``-D 12500`` the product path has -1.40 ns and the half product +0.51 ns, at ``-D 7000`` +1.88 ns and +2.05 ns, for 0.8% more area. The multiplier and the combine stage are being split over two stages each in the RTL.
