@@ -1,0 +1,47 @@
+=====================
+Clock tree, first run
+=====================
+
+The first tree was built on the legalized placement of the seeded start (WNS -7.585 ns), with the settings in ``flow/autofocus/clock.tcl``: an entry buffer at each clock pin, the 20 SRAM clock pins taken off while the tree is built and joined afterwards to the nearest leaf net, clusters of at most 60 sinks within 150 um, and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``. The stage (``make cts``) took 7 minutes, including setup and hold repair.
+
+.. code-block:: text
+
+   cts: clk slow sinks 8556 insertion delay 4.192 to 6.029 ns, spread 1.837 ns
+   cts: ring_clk slow sinks 92 insertion delay 2.173 to 2.499 ns, spread 0.327 ns
+   cts: clk fast sinks 8556 insertion delay 1.633 to 2.365 ns, spread 0.731 ns
+   cts: slow setup WNS -7.048 TNS -1246.437 ns, hold WNS 0.000 TNS 0.000 ns
+   cts: worst setup slack -7.048 ns, worst hold slack 0.031 ns
+
+Every ``clk`` sink is over the 3.5 ns limit at the slow corner, the nearest by 0.7 ns. The latest sink is a vector-copy flop of lane 3 in channel 2, behind a clock gate. Its path shows where the time goes:
+
+.. code-block:: text
+
+   0.685 ^ clk_entry_buffer/X (sky130_fd_sc_hd__clkbuf_16)        0.398 pF to the tree's root
+   1.332 ^ clkbuf_0_clk_entry/X (sky130_fd_sc_hd__clkbuf_16)
+   2.378 ^ delaybuf_26_clk/X (sky130_fd_sc_hd__clkbuf_16)         four balancing buffers
+   2.823 ^ clkbuf_1_1_0_clk_entry/X (sky130_fd_sc_hd__clkbuf_16)
+   4.344 ^ delaybuf_5_clk/X (sky130_fd_sc_hd__clkbuf_16)          two buffers on 0.34 pF each
+   5.014 ^ delaybuf_4_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   5.382 ^ lane[3].u_lane.g_copy[14].u_gate.icg/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+   6.027 ^ clkbuf_2_0__f_lane[3].u_lane.copy_clock[14]/X           two levels under the gate
+
+The tree builder puts its root at the middle of the sinks, balances the gated branches against the free ones with chains of delay buffers, and builds a tree of its own under each of the 72 clock gates.
+
+Settings tried
+==============
+
+Each row is one tree on the same placement, measured with placement parasitics before any repair (``clk`` sinks, slow corner unless stated). None reaches the limit.
+
+====  =============================================================================  ========  ========  ========  =======
+Run   Settings                                                                       min (ns)  p90 (ns)  max (ns)  buffers
+====  =============================================================================  ========  ========  ========  =======
+base  ``clkbuf_4/8/16``, clusters 60 within 150 um                                   4.19      \-        6.03      \-
+v1    base with ``-no_insertion_delay``                                              3.32      5.01      5.90      583
+v2    ``clkbuf_8/16``, clusters 30 within 80 um, ``-no_insertion_delay``             3.10      4.90      5.61      800
+v3    ``clkbuf_16`` only, clusters 40 within 100 um, buffers every 250 um, no delay  3.83      5.50      6.50      708
+v4    v2 with ``-clk_nets`` on the entry nets only (no tree under the clock gates)   3.93      5.72      6.42      432
+v5    v4 without ``-no_insertion_delay``                                             4.29      5.19      5.91      452
+v6    v2 with clusters 20 within 50 um and ``-balance_levels``                       3.24      5.15      5.79      1,098
+====  =============================================================================  ========  ========  ========  =======
+
+The stock builder cannot meet 3.5 ns here, so the tree has to be designed from the floorplan: a trunk from the ``clk`` pin up the bank1 to bank2 gap, branches along channels 1 and 2 and the north strip, and leaf trees built below taps on those branches, with the clock gates fed from the taps rather than from the bottom of the tree. That has not been done yet, and the figures above stand as the open item ``insertion_delay`` in signoff/pending.
