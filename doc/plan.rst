@@ -121,7 +121,7 @@ The configuration that a tile uses (window, tile length and iteration count) is 
 Throughput
 ----------
 
-The throughput figure ``line_cycles`` is the mean interval between line starts during a tile's accumulation, 520 cycles at four lanes. The per-tile overhead ``tile_overhead_cycles`` is the time from the end of a tile's last line to the start of the next tile's first line, with input waiting. A tile of L lines and N passes then takes ``520 L + overhead(N)`` cycles, and the sustained rate is ``520 + overhead(N) / L`` cycles a line. At four lanes the measured overhead is ``1059 + 1185 N`` cycles (N = 0, 1, 2, 3, 8 and 15 measured), so a pass takes 1,185 cycles: about 526 for the row sweep, 511 for the column sweep, 128 to rewrite the next vector through the scratch's single read port and about 20 of drain. At the default 64 lines and 8 passes the sustained rate is 520 + 10539 / 64 = 685 cycles a line.
+The throughput figure ``line_cycles`` is the mean interval between line starts during a tile's accumulation, 520 cycles at four lanes. The per-tile overhead ``tile_overhead_cycles`` is the time from the end of a tile's last line to the start of the next tile's first line, with input waiting. A tile of L lines and N passes then takes ``520 L + overhead(N)`` cycles, and the sustained rate is ``520 + overhead(N) / L`` cycles a line. At four lanes the overhead is ``1061 + 1186 N`` cycles, measured at N = 8 (10,549 cycles) and, for the pass length, from tiles of 1 and 15 passes. A pass takes 1,186 cycles: about 526 for the row sweep, 511 for the column sweep, 128 to rewrite the next vector through the scratch's single read port and about 21 of drain. At the default 64 lines and 8 passes the sustained rate is 520 + 10549 / 64 = 685 cycles a line.
 
 Special cases
 =============

@@ -37,7 +37,9 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sky130_fd_sc_hd__buf_4"
 puts $handle "set_load 0.005"
 close $handle
-abc -liberty $slow_lib -constr $constraints -D 12500 {*}$dont_use
+# ABC maps for a 7 ns target, not the 12.5 ns period: its delays carry no
+# wire, and placement adds 2 to 4 ns on the lanes' paths.
+abc -liberty $slow_lib -constr $constraints -D 7000 {*}$dont_use
 
 # FLATTEN
 yosys rename -enumerate -pattern cell% t:*

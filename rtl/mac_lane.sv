@@ -44,9 +44,11 @@ module mac_lane #(
   // sweep read address
   localparam int C2 = 1;  // chain update at its end
   localparam int T = 2;   // operands in the taps and read data
-  localparam int M2 = 4;  // complex combine, after the half products
-  localparam int A = 5;   // accumulate
-  localparam int STAGES = 6;
+  localparam int R = 3;   // Booth arrays, and the accumulation read
+  localparam int M2 = 4;  // complex combine in carry-save form
+  localparam int M3 = 5;  // carry-propagate add and product shift
+  localparam int A = 6;   // accumulate
+  localparam int STAGES = 7;
 
   // Entry (m, d >= 1) sits at row_start(m) + d, which is 32m + d - 1 for
   // m < 8 and 256 + 31(m - 8) + d - 1 after that
@@ -221,8 +223,8 @@ module mac_lane #(
   end
 
   // BANK READ
-  // Sweeps read two cycles ahead of the taps. Accumulation reads one cycle
-  // after them, so that the old word meets the product in the add cycle.
+  // Sweeps read two cycles ahead of the taps. Accumulation reads three
+  // cycles ahead of the add, so that the old word meets the product there.
   logic       sweep_read;
   logic       accumulate_read;
   logic       read_real;
@@ -232,7 +234,7 @@ module mac_lane #(
   logic [31:0] imag_read_data;
 
   assign sweep_read = command_valid & (command_mode == MODE_ROW || command_mode == MODE_COLUMN);
-  assign accumulate_read = stage_valid[T] & (stage_mode[T] == MODE_ACCUMULATE) & ~stage_first[T];
+  assign accumulate_read = stage_valid[R] & (stage_mode[R] == MODE_ACCUMULATE) & ~stage_first[R];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,8 +244,8 @@ module mac_lane #(
       read_real <= (step_lag != 6'd0) | ~step_group[0];
       read_imag <= (step_lag != 6'd0) | step_group[0];
     end else begin
-      read_real <= accumulate_read & (~stage_diagonal[T] | ~stage_group[T][0]);
-      read_imag <= accumulate_read & (~stage_diagonal[T] | stage_group[T][0]);
+      read_real <= accumulate_read & (~stage_diagonal[R] | ~stage_group[R][0]);
+      read_imag <= accumulate_read & (~stage_diagonal[R] | stage_group[R][0]);
     end
   end
 
@@ -251,7 +253,7 @@ module mac_lane #(
     if (sweep_read) begin
       read_address <= entry_address(step_group, step_lag);
     end else if (accumulate_read) begin
-      read_address <= entry_address(stage_group[T], stage_lag[T]);
+      read_address <= entry_address(stage_group[R], stage_lag[R]);
     end
   end
 
@@ -380,92 +382,133 @@ module mac_lane #(
   end
 
   // COMPLEX MULTIPLIER
-  // Each real product is split on the second operand into a signed high
-  // byte and an unsigned low byte, so that no stage holds a full 16x16 tree.
+  // Each real product is a radix-4 Booth array on the second operand,
+  // reduced to a sum and a carry word. A negated product takes the opposite
+  // sign on every digit, because a part of -32768 has no 16-bit negation.
+  // The arrays and the complex combine work modulo 2^33, which holds the
+  // largest combined part (2^31) exactly, so the carry is propagated once.
   // Only the operand registers have an enable; the stages after them see
   // unchanged inputs while the lane is idle.
-  logic signed [15:0] a_re;
-  logic signed [15:0] a_im;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
-  logic [2:0]         m1_negate;
-  logic [1:0]         m1_product_shift;
+  typedef struct packed {
+    logic [32:0] sum;
+    logic [32:0] carry;
+  } carry_save_t;
+
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] negative;
+  } booth_t;
+
+  function automatic booth_t booth_digits(input logic [15:0] multiplier);
+    logic [16:0] window;
+    window = {multiplier, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      booth_digits.one[digit] = window[2*digit+1] ^ window[2*digit];
+      booth_digits.two[digit] = (window[2*digit+2] ^ window[2*digit+1]) & ~(window[2*digit+1] ^ window[2*digit]);
+      booth_digits.negative[digit] = window[2*digit+2];
+    end
+  endfunction
+
+  function automatic carry_save_t compress(input logic [32:0] first, second, third);
+    compress.sum = first ^ second ^ third;
+    compress.carry = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // A negative digit adds the inverted row and a one at the row's weight
+  function automatic carry_save_t booth_product(input logic [15:0] multiplicand, input logic [7:0] one, two, negative);
+    logic [32:0] wide;
+    logic [32:0] row [9];
+    carry_save_t level [6];
+    wide = {{17{multiplicand[15]}}, multiplicand};
+    row[8] = 33'd0;
+    for (int digit = 0; digit < 8; digit++) begin
+      row[digit] = ((wide & {33{one[digit]}}) | ((wide << 1) & {33{two[digit]}})) ^ {33{negative[digit]}};
+      row[digit] = row[digit] << (2 * digit);
+      row[8][2*digit] = negative[digit];
+    end
+    level[0] = compress(row[0], row[1], row[2]);
+    level[1] = compress(row[3], row[4], row[5]);
+    level[2] = compress(row[6], row[7], row[8]);
+    level[3] = compress(level[0].sum, level[0].carry, level[1].sum);
+    level[4] = compress(level[1].carry, level[2].sum, level[2].carry);
+    level[5] = compress(level[3].sum, level[3].carry, level[4].sum);
+    booth_product = compress(level[5].sum, level[5].carry, level[4].carry);
+  endfunction
+
+  function automatic carry_save_t combine(input carry_save_t first, input carry_save_t second);
+    carry_save_t partial;
+    partial = compress(first.sum, first.carry, second.sum);
+    combine = compress(partial.sum, partial.carry, second.carry);
+  endfunction
+
+  // OPERAND REGISTERS
+  // The second operand is held as Booth digits, with each product's signs
+  booth_t      re_digits;
+  booth_t      im_digits;
+  logic [15:0] a_re;
+  logic [15:0] a_im;
+  logic [7:0]  re_one;
+  logic [7:0]  re_two;
+  logic [7:0]  im_one;
+  logic [7:0]  im_two;
+  logic [7:0]  ac_negative;
+  logic [7:0]  bd_negative;
+  logic [7:0]  ad_negative;
+  logic [7:0]  bc_negative;
+  logic [1:0]  m1_product_shift;
+
+  assign re_digits = booth_digits(operand_b[15:0]);
+  assign im_digits = booth_digits(operand_b[31:16]);
 
   always_ff @(posedge clk) begin
     if (stage_valid[T]) begin
       a_re <= operand_a[15:0];
       a_im <= operand_a[31:16];
-      b_re <= operand_b[15:0];
-      b_im <= operand_b[31:16];
-      m1_negate <= {negate_bd, negate_ad, negate_bc};
+      re_one <= re_digits.one;
+      re_two <= re_digits.two;
+      im_one <= im_digits.one;
+      im_two <= im_digits.two;
+      ac_negative <= re_digits.negative;
+      bd_negative <= im_digits.negative ^ {8{negate_bd}};
+      ad_negative <= im_digits.negative ^ {8{negate_ad}};
+      bc_negative <= re_digits.negative ^ {8{negate_bc}};
       m1_product_shift <= product_shift;
     end
   end
 
-  function automatic logic signed [23:0] times_low(input logic signed [15:0] a, input logic [7:0] b);
-    logic signed [23:0] wide_a;
-    logic signed [23:0] wide_b;
-    wide_a = 24'(a);
-    wide_b = signed'({16'd0, b});
-    times_low = wide_a * wide_b;
-  endfunction
-
-  function automatic logic signed [23:0] times_high(input logic signed [15:0] a, input logic signed [7:0] b);
-    logic signed [23:0] wide_a;
-    logic signed [23:0] wide_b;
-    wide_a = 24'(a);
-    wide_b = 24'(b);
-    times_high = wide_a * wide_b;
-  endfunction
-
-  logic signed [23:0] ac_low, ac_high, bd_low, bd_high, ad_low, ad_high, bc_low, bc_high;
-  logic [2:0]         m2_negate;
-  logic [1:0]         m2_product_shift;
+  // PARTIAL PRODUCTS
+  carry_save_t ac_product;
+  carry_save_t bd_product;
+  carry_save_t ad_product;
+  carry_save_t bc_product;
+  logic [1:0]  m2_product_shift;
 
   always_ff @(posedge clk) begin
-    ac_low <= times_low(a_re, b_re[7:0]);
-    ac_high <= times_high(a_re, b_re[15:8]);
-    bd_low <= times_low(a_im, b_im[7:0]);
-    bd_high <= times_high(a_im, b_im[15:8]);
-    ad_low <= times_low(a_re, b_im[7:0]);
-    ad_high <= times_high(a_re, b_im[15:8]);
-    bc_low <= times_low(a_im, b_re[7:0]);
-    bc_high <= times_high(a_im, b_re[15:8]);
-    m2_negate <= m1_negate;
+    ac_product <= booth_product(a_re, re_one, re_two, ac_negative);
+    bd_product <= booth_product(a_im, im_one, im_two, bd_negative);
+    ad_product <= booth_product(a_re, im_one, im_two, ad_negative);
+    bc_product <= booth_product(a_im, re_one, re_two, bc_negative);
     m2_product_shift <= m1_product_shift;
   end
 
-  // The join of the halves and the complex combine form one carry-save
-  // sum with a single carry-propagate add. A negated pair uses
-  // -(h 2^8 + l) = ~(h 2^8) + ~l + 2, and two 16-bit parts of -32768 give
-  // 2^31, so the sum is 33 bits wide.
-  function automatic logic [32:0] high_term(input logic signed [23:0] high, input logic negate);
-    high_term = (33'(high) <<< 8) ^ {33{negate}};
-  endfunction
+  // COMPLEX COMBINE
+  // A diagonal accumulation writes the real part to either macro, so the
+  // imaginary path carries the real part for it and the write needs no mux.
+  carry_save_t redundant_re;
+  carry_save_t redundant_im;
+  logic [1:0]  m3_product_shift;
+  logic        m2_duplicate;
 
-  function automatic logic [32:0] low_term(input logic signed [23:0] low, input logic negate);
-    low_term = 33'(low) ^ {33{negate}};
-  endfunction
+  assign m2_duplicate = stage_diagonal[M2] & (stage_mode[M2] == MODE_ACCUMULATE);
 
-  function automatic logic [32:0] five_term_sum(input logic [32:0] first, second, third, fourth, fifth);
-    logic [32:0] sum_first;
-    logic [32:0] carry_first;
-    logic [32:0] sum_second;
-    logic [32:0] carry_second;
-    logic [32:0] sum_third;
-    logic [32:0] carry_third;
-    sum_first = first ^ second ^ third;
-    carry_first = ((first & second) | (first & third) | (second & third)) << 1;
-    sum_second = sum_first ^ carry_first ^ fourth;
-    carry_second = ((sum_first & carry_first) | (sum_first & fourth) | (carry_first & fourth)) << 1;
-    sum_third = sum_second ^ carry_second ^ fifth;
-    carry_third = ((sum_second & carry_second) | (sum_second & fifth) | (carry_second & fifth)) << 1;
-    five_term_sum = sum_third + carry_third;
-  endfunction
+  always_ff @(posedge clk) begin
+    redundant_re <= combine(ac_product, bd_product);
+    redundant_im <= m2_duplicate ? combine(ac_product, bd_product) : combine(ad_product, bc_product);
+    m3_product_shift <= m2_product_shift;
+  end
 
-  logic               m2_negate_bd;
-  logic               m2_negate_ad;
-  logic               m2_negate_bc;
+  // CARRY PROPAGATE AND SHIFT
   logic signed [32:0] combined_re;
   logic signed [32:0] combined_im;
   logic signed [31:0] shifted_re;
@@ -473,17 +516,11 @@ module mac_lane #(
   logic signed [31:0] product_re;
   logic signed [31:0] product_im;
 
-  assign {m2_negate_bd, m2_negate_ad, m2_negate_bc} = m2_negate;
-
-  assign combined_re = signed'(five_term_sum(high_term(ac_high, 1'b0), low_term(ac_low, 1'b0),
-                                              high_term(bd_high, m2_negate_bd), low_term(bd_low, m2_negate_bd),
-                                              {31'd0, m2_negate_bd, 1'b0}));
-  assign combined_im = signed'(five_term_sum(high_term(ad_high, m2_negate_ad), low_term(ad_low, m2_negate_ad),
-                                              high_term(bc_high, m2_negate_bc), low_term(bc_low, m2_negate_bc),
-                                              {31'd0, m2_negate_ad | m2_negate_bc, 1'b0}));
+  assign combined_re = signed'(redundant_re.sum + redundant_re.carry);
+  assign combined_im = signed'(redundant_im.sum + redundant_im.carry);
 
   always_comb begin
-    case (m2_product_shift)
+    case (m3_product_shift)
       2'd1: begin
         shifted_re = 32'(combined_re >>> 7);
         shifted_im = 32'(combined_im >>> 7);
@@ -529,8 +566,8 @@ module mac_lane #(
   // Two flags with their own loads, since the first-line mask fans out to
   // every bit of both adds
   always_ff @(posedge clk) begin
-    keep_real <= ~stage_first[M2] & (~stage_diagonal[M2] | ~stage_group[M2][0]);
-    keep_imag <= ~stage_first[M2] & (~stage_diagonal[M2] | stage_group[M2][0]);
+    keep_real <= ~stage_first[M3] & (~stage_diagonal[M3] | ~stage_group[M3][0]);
+    keep_imag <= ~stage_first[M3] & (~stage_diagonal[M3] | stage_group[M3][0]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -549,7 +586,7 @@ module mac_lane #(
     if (accumulate_step) begin
       write_address <= entry_address(stage_group[A], stage_lag[A]);
       write_real_data <= old_re + product_re;
-      write_imag_data <= old_im + (accumulate_diagonal ? product_re : product_im);
+      write_imag_data <= old_im + product_im;
       fold_clear <= (stage_group[A] == 4'd0) & accumulate_diagonal;
     end
   end
@@ -609,8 +646,8 @@ module mac_lane #(
   logic        readout;
   logic        result_clock;
 
-  assign sweep_product = stage_valid[M2] & (stage_mode[M2] != MODE_ACCUMULATE);
-  assign sum_decoded = 4'b0001 << stage_select[M2];
+  assign sweep_product = stage_valid[M3] & (stage_mode[M3] != MODE_ACCUMULATE);
+  assign sum_decoded = 4'b0001 << stage_select[M3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -618,7 +655,7 @@ module mac_lane #(
       sum_keep <= 4'd0;
     end else begin
       sum_load <= sweep_product ? sum_decoded : 4'd0;
-      sum_keep <= (sweep_product && !stage_first[M2]) ? sum_decoded : 4'd0;
+      sum_keep <= (sweep_product && !stage_first[M3]) ? sum_decoded : 4'd0;
     end
   end
 

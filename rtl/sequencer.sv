@@ -79,10 +79,10 @@ module sequencer #(
   // scratch latencies: the last covariance fold, the last pass fold, the
   // last vector write ahead of the next sweep's first read, and the DFT's
   // last result strobe ahead of the next tile's first command
-  localparam logic [4:0] ACCUMULATE_DRAIN = 5'd8;
-  localparam logic [4:0] COLUMN_DRAIN = 5'd14;
+  localparam logic [4:0] ACCUMULATE_DRAIN = 5'd9;
+  localparam logic [4:0] COLUMN_DRAIN = 5'd15;
   localparam logic [4:0] NORMALIZE_DRAIN = 5'd3;
-  localparam logic [4:0] DFT_DRAIN = 5'd10;
+  localparam logic [4:0] DFT_DRAIN = 5'd11;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -340,6 +340,25 @@ module sequencer #(
 
   // LANE RESULTS
   // A pass gives 16 row results then 64 column results; a DFT gives 16.
+  // Each result is registered where it arrives, so that no logic follows
+  // the long wires from the lanes. It is taken on its strobe and held
+  // until the next, which is at least two cycles later.
+  logic                arrival_clock;
+  logic [LANES*32-1:0] arrival_re;
+  logic [LANES*32-1:0] arrival_im;
+
+  clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clock)
+  );
+
+  always_ff @(posedge arrival_clock) begin
+    arrival_re <= lane_result_re;
+    arrival_im <= lane_result_im;
+  end
+
   logic       dft_results;
   logic [6:0] result_index;
   logic       row_event;
@@ -383,8 +402,8 @@ module sequencer #(
   assign result_lane = row_word[2:1];
 
   // Column results: read y at P + 1 and P + 2, add the lane sums at P + 3
-  // and P + 4, write at P + 4 and P + 5. The lanes hold each result for two
-  // cycles, so the imaginary sum is kept one cycle longer.
+  // and P + 4, write at P + 4 and P + 5. The arrivals hold each result for
+  // two cycles, so the imaginary sum is kept one cycle longer.
   logic [3:0]  column_stage;
   logic [5:0]  column_output [4];
   logic [31:0] lane_sum_re;
@@ -397,8 +416,8 @@ module sequencer #(
     lane_sum_re = 32'd0;
     lane_sum_im = 32'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_sum_re = lane_sum_re + lane_result_re[32*lane +: 32];
-      lane_sum_im = lane_sum_im + lane_result_im[32*lane +: 32];
+      lane_sum_re = lane_sum_re + arrival_re[32*lane +: 32];
+      lane_sum_im = lane_sum_im + arrival_im[32*lane +: 32];
     end
   end
 
@@ -489,7 +508,7 @@ module sequencer #(
 
     if (row_writing) begin
       scratch_write_address <= RESULT_BASE + {1'b0, row_group, row_word};
-      scratch_write_data <= row_word[0] ? lane_result_im[32*result_lane +: 32] : lane_result_re[32*result_lane +: 32];
+      scratch_write_data <= row_word[0] ? arrival_im[32*result_lane +: 32] : arrival_re[32*result_lane +: 32];
     end else if (column_stage[2]) begin
       scratch_write_address <= RESULT_BASE + {1'b0, column_output[2], 1'b0};
       scratch_write_data <= scratch_data + held_sum_re;

@@ -62,3 +62,8 @@ No.   Mutation                                                      Why no port 
 Survivors 20 and 91 keep their values through a test-mode reset with stopped clocks too, and still reach no port.
 
 The all-modules bar is missed by one, and every survivor that is left is unobservable at the ports, so no better test can reach 26 on this draw. The row ``autofocus:mutants`` stays in signoff/pending.
+
+After the multiplier pipeline
+=============================
+
+The lanes' multiplier was rebuilt as Booth arrays in carry-save form over two more stages, and the sequencer registers the lanes' results where they arrive. ``signoff run signoff/autofocus.toml --only mutants`` on that RTL again caught 25 of 30 over all modules and 17 of 20 in control logic. The draw follows each expression's text, so the survivors' numbers moved: they are now 6, 13, 19, 22 and 28 over all modules and 92, 97 and 105 in control logic, the same mutations in substance as in the table above. The four mutants drawn inside the new multiplier code were all caught.

@@ -13,7 +13,7 @@ The picture is the floorplan with its macros and power grid (run `floorplan`, co
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | line throughput, `bench_line_cycles` | at most 546 cycles | 520 | bench, signoff `--only lock,design,bench` (ef8d864) |
-| per-tile overhead at 8 passes | stated in the plan | 10,539 cycles (1,059 + 1,185 N) | bench workload (ef8d864) |
+| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | bench workload (ef8d864) |
 | testbench on RTL | 12 runs pass | 12 of 12 pass, about 12 to 19 s | signoff `bench` (ef8d864) |
 | coverage of lines and branches | 90% | passes | signoff `coverage` (ef8d864) |
 | mutants | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 (open) | signoff `mutants` (commit of this change), runs/mutants.rst |
