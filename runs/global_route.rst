@@ -1,0 +1,38 @@
+============================
+Global route of the channels
+============================
+
+Two global routes were run, both with the signal layers met1 to met4 and the macros blocking all four:
+
+* ``make groute`` on the tree of the first clock tree run (runs/clock_tree.rst), which is the seeded placement of the earlier lane RTL, with the adjustments in ``flow/groute.tcl`` (0.45, 0.35, 0.10 and 0.10 on met1 to met4). The router ran more than 100 extra iterations without clearing the overflow, and the stage was still in its first ``global_route`` when this record was written.
+* A separate route of the legalized placement of the pipelined lane RTL (WNS -4.924 ns, before setup repair), with lighter adjustments (0.30, 0.20, 0.05 and 0.05) and 30 extra iterations, which took 14 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            347509        271262           78.06%             8 /  2 / 20628
+   met2            338881        298594           88.11%             1 / 11 / 37692
+   met3            294504        166892           56.67%             7 /  2 / 4827
+   met4            184631         85463           46.29%             1 /  6 / 3073
+   Total          1165525        822211           70.54%            17 / 21 / 66220
+   [INFO GRT-0018] Total wirelength: 7985563 um
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+Before any extra iteration, the same placement had 81,624 of overflow with the lighter adjustments and 107,968 with the flow's, so the extra iterations removed only a fifth of it.
+
+.. image:: congestion.png
+
+The map (``scripts/unit_map`` with ``--congestion``) draws overflow in the channels and gaps from yellow to red, and overflow over a macro, where the router has no track at all, in blue. Most of the overflow lies over the macros. The router takes a net straight over a bank when the channel or gap that it should follow around the bank is full, so the blue marks demand that the channels cannot take. One such net joins two repair buffers in the north strip and in the gap between the bank3 macros. Its detour along the strip exists, and the router still crosses ``bank3_real``.
+
+Diagnosis
+=========
+
+Every signal wire has to fit in the channels, gaps and strips, 1.13 mm2 in all, because the signal layers stop at met4 and the macros block met1 to met4. The placed design needs about 8 m of wire there, and met2, which carries every vertical pin escape as well as the crossings between rows, is 88% used on average. The hot spots follow the placement (runs/placement.png): the two gaps of rows A and B where lanes 1 and 2 cross to their write corners, channel 1 under lane 2, the west strip where lane 0 runs the full height of rows A and B, and the north strip over bank3.
+
+The lanes fill their L-shaped areas completely, and the CORDIC (9,560 cells, 16 unrolled iterations) fills the east strip. Three changes would lower the demand, none of them tried yet:
+
+* An iterative CORDIC. One iteration stage used 16 times would need roughly a tenth of the cells (an estimate, not synthesized). 64 words of 17 cycles take 1,088 cycles against the 1,024 cycles of the DFT that produces them, so the per-tile overhead would grow by about 64 cycles.
+* Placement that keeps each lane's write registers in its gap and the rest of the lane in channel 1, so that fewer lane nets span the whole height of rows A and B.
+* Routability-driven global placement, which inflates cells in crowded bins. It costs runtime and has not been run here.
+
+Detailed routing was not started, because the global route still overflows.
