@@ -77,3 +77,63 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - placement.rst
+   * - per-instance synthesis, seeded global placement
+     - 3019220
+     - global placement
+     - -56.13 (unbuffered)
+     - -45,332
+     - \-
+     - \-
+     - \-
+     - 515,806 (synthesis)
+     - placement.rst
+   * - seeded placement, scan enable tree
+     - 4b37f5a
+     - placement
+     - -7.585
+     - -1,559
+     - +0.147
+     - \-
+     - \-
+     - 775,244
+     - placement.rst
+   * - first clock tree
+     - 4b37f5a
+     - clock tree
+     - -7.048
+     - -1,246
+     - +0.031
+     - \-
+     - \-
+     - 812,239
+     - clock_tree.rst
+   * - global route of the first tree
+     - 4b37f5a
+     - global route, not converged
+     - \-
+     - \-
+     - \-
+     - over 100 extra iterations
+     - \-
+     - \-
+     - global_route.rst
+   * - pipelined lanes, placement
+     - 890e013
+     - placement
+     - -4.924
+     - -430
+     - +0.114
+     - \-
+     - \-
+     - 773,772
+     - placement.rst
+   * - global route of the pipelined lanes
+     - 890e013
+     - global route, 30 extra iterations
+     - \-
+     - \-
+     - \-
+     - 66,220
+     - \-
+     - \-
+     - global_route.rst

@@ -2,27 +2,30 @@
 
 `autofocus` is the eigenvector phase-gradient autofocus estimator of a synthetic aperture sonar imaging processor. It takes the range lines of an image tile on a 24-bit AXI4-Stream, centres and windows each line on its brightest sample, sums the lines' outer products into a 64x64 Hermitian covariance in four multiply-accumulate lanes, finds the dominant eigenvector by power iteration, carries it to the phase-history domain by a DFT and sends 64 phase-error words on a 16-bit AXI4-Stream. A configuration ring on its own clock sets window width, tile length and iteration count and reads status. The block is one flat level on sky130_fd_sc_hd with ten SRAM macros, at 80 MHz.
 
-![floorplan](runs/floorplan.png)
+![placement](runs/placement.png)
 
-The picture is the floorplan with its macros and power grid (run `floorplan`, commit 3ce2a8d and later).
+The picture is the legalized placement of commit 890e013 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png.
 
-**Status: not signed off.** The RTL, the testbench, the model and the flow through placement are in place. Clock tree, routing, GDS and the full `signoff` run have not yet been run on this design, so no layout, timing, power or deck figure exists yet. Every open item is listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL, testbench, model and the flow through placement and the clock tree are in place and run. The global route still overflows, so no detailed route, GDS, extracted timing, power, IR or deck figure exists yet, and `make signoff` has not been run end to end. Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | bench, signoff `--only lock,design,bench` (ef8d864) |
-| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | bench workload (ef8d864) |
-| testbench on RTL | 12 runs pass | 12 of 12 pass, about 12 to 19 s | signoff `bench` (ef8d864) |
-| coverage of lines and branches | 90% | passes | signoff `coverage` (ef8d864) |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 (open) | signoff `mutants` (commit of this change), runs/mutants.rst |
-| cells | about 38,000 (estimate) | 63,132 at four lanes | signoff `size` on build/synth/autofocus.v (ef8d864) |
-| starting utilization | 45% | 44.93% to 45.03% | floorplan, build/autofocus/outline.txt |
-| outline | 1.5 wide to 1 tall | core 2508.38 x 1672.80 um | floorplan (doc/floorplan.rst) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns | WNS -20.07 ns after legalization, ideal clocks (open) | place, runs/placement.rst (6517a75) |
-| supply grid | every macro on vccd1 and vssd1 | vccd1 open at both line buffers (open) | place, runs/placement.rst (6517a75) |
-| clock insertion delay | at most 3.5 ns | not yet measured on this design | |
+| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff `--only lock,design,bench` (890e013) |
+| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | bench workload (890e013) |
+| testbench on RTL | 12 runs pass | 12 of 12 pass | signoff `bench` (890e013; CI on aa19ab6) |
+| coverage of lines and branches | 90% | 99.6% of lines, 99.3% of branches | signoff `coverage` (890e013; CI on aa19ab6) |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 (open) | signoff `mutants` (CI on aa19ab6), runs/mutants.rst |
+| cells | about 38,000 (estimate) | 60,814 cells, 510,232 um2 at four lanes | synthesis (890e013) |
+| starting utilization | 45% | 44.90% | floorplan, build/autofocus/outline.txt (890e013) |
+| outline | 1.5 wide to 1 tall | core 2512.06 x 1675.52 um | floorplan (890e013), doc/floorplan.rst |
+| supply grid | every macro on vccd1 and vssd1 | both nets connected at every macro (check_power_grid) | floorplan and place (4b37f5a and later) |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns | placed WNS -4.924 ns, ideal clocks (open) | place, runs/placement.rst (890e013) |
+| clock insertion delay | at most 3.5 ns | 4.19 to 6.03 ns at the slow corner (open) | cts, runs/clock_tree.rst (4b37f5a) |
+| global route | no overflow | 66,220 after 30 extra iterations (open) | runs/global_route.rst (890e013) |
+| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass | `scripts/scan_shift` on the stitched global placement (df59aaa), runs/scan_and_reset.rst |
+| no control output unknown after reset | four-state simulation | passes | `scripts/reset_sim` on the synthesized and stitched netlists (3019220), runs/scan_and_reset.rst |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -36,7 +39,7 @@ The picture is the floorplan with its macros and power grid (run `floorplan`, co
 | `tests/cases/` | case files written by `model/make_cases.py` |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, with a common file |
 | `flow/` | the flow library (technology set-up, synthesis, stages, layer RC and margin tables) and the block's own files in `flow/autofocus/` |
-| `scripts/` | the project's own checks (floorplan and scan targets, insertion delay, RC correlation, margin rule) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, insertion delay, RC correlation, margin rule) and the placement picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification (`plan.rst`), interface notes, floorplan, flow library, design review |
 | `runs/` | run table and run records |
@@ -51,7 +54,7 @@ Test command (what CI runs, through `.ci/run`):
 
 This takes the flow through global placement with the scan chains stitched, which stops on a supply pin on no net, an unconstrained endpoint or a constraint that matches nothing. It then checks every mode's constraints on that database, holds it to the floorplan and scan targets (`scripts/check_floorplan`: utilization, outline, macro orientation, grid and overlaps, pin sides, routing layers, chains), runs `signoff run signoff/autofocus.toml --only lock,design,bench,coverage,mutants`, and `signoff run --early` on the globally placed database. Cells are not yet legalized there, so the check that no cell sits in a macro's halo is printed as not judged, and it is judged on the legalized database of `make place`, which also checks the power grid.
 
-Other targets: `make tech`, `make synth`, `make floorplan`, `make place`, then `make cts groute route final views` (defined in `flow/stages.mk`). `build/` holds every result and is rebuilt from the committed files.
+Other targets: `make tech`, `make synth`, `make floorplan`, `make global`, `make place`, then `make cts groute route final views` (defined in `flow/stages.mk`). `make signoff` builds everything to the views, runs `signoff run signoff/autofocus.toml` and then the project's own checks (`own-checks`: insertion delay, RC correlation, margin rule, scan shift, four-state reset, floorplan targets), and fails if any of them fails. `build/` holds every result and is rebuilt from the committed files.
 
 Model and cases:
 
@@ -61,8 +64,10 @@ Model and cases:
 
 ## Open items
 
-- Clock tree, routing, fill, GDS and hand-off views have not been run on the full design; `make signoff` has not been run end to end.
-- Placement: the legalized database misses the placement timing goal by far (WNS -20.07 ns against -0.625 ns), and the grid leaves vccd1 open at both turned line buffers. Both are in runs/placement.rst.
+- Routing: the global route of the placed block overflows (66,220 after 30 extra iterations, met2 88% used), most of it where nets are pushed over the macros because the channels around them are full. The placed cell area is 1.5 times the synthesized area (773,772 um2 against 510,232 um2), so the 45% starting utilization ends near 68% of the free area. Detailed routing, fill, GDS, extraction, views and `make signoff` have not been run. runs/global_route.rst gives the congestion map and the changes to try next (an iterative CORDIC, lane placement that keeps fewer nets across rows A and B, routability-driven placement).
+- Placement timing: WNS -4.924 ns against the goal of -0.625 ns after the multiplier pipeline. The worst paths are the 33-bit carry-propagate add of the combine stage and the column-sweep accumulators (runs/placement.rst).
+- Clock tree: 4.19 to 6.03 ns of insertion at the slow corner against 3.5 ns. Six settings of the stock tree builder were tried; a tree designed from the floorplan is still to be written (runs/clock_tree.rst).
 - Mutants: 25 of 30 caught against a bar of 26. The survivors are analysed in `runs/mutants.rst`.
-- Size: 63,132 cells at four lanes against the requirements' estimate of about 38,000. The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
+- Size: 60,814 cells at four lanes against the requirements' estimate of about 38,000. The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four. The RTL does not yet take a lane count other than four.
+- The testbench reads fresh status with two ring updates 8 ring periods apart, where the interface notes promise fresh status only after 14.
 - The SRAM macros have a typical Liberty view only, so every timing figure that involves them is an estimate, derated 10% each way.
