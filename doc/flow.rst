@@ -1,6 +1,6 @@
-==========================
+=============================
 Autofocus block: flow library
-==========================
+=============================
 
 The flow library takes a block from RTL to a signed-off layout with OpenROAD and Yosys, driven by make. It is written for the ``autofocus`` block and for every later block of the sonar processor, so the stage scripts are common and each block keeps its own setup, floorplan, power grid, placement, clock and ECO files under ``flow/<block>/``. Every stage reads the previous stage's database and writes its own, so a stage can be rerun alone.
 
@@ -64,12 +64,12 @@ The databases sit in ``build/autofocus/``, and each stage also writes its netlis
 
 Timing runs at two corners in one session, which every repair sees:
 
-=======  ==============================  ==========================  ================
-Corner   Cells                           SRAMs                       Extraction rules
-=======  ==============================  ==========================  ================
-slow     ``ss_100C_1v60``                typical view, derated 10%   maximum RC
-fast     ``ff_n40C_1v95``                typical view, derated 10%   minimum RC
-=======  ==============================  ==========================  ================
+======  ================  =========================  ================
+Corner  Cells             SRAMs                      Extraction rules
+======  ================  =========================  ================
+slow    ``ss_100C_1v60``  typical view, derated 10%  maximum RC
+fast    ``ff_n40C_1v95``  typical view, derated 10%  minimum RC
+======  ================  =========================  ================
 
 Technology set-up
 =================
@@ -82,14 +82,14 @@ Technology set-up
 
 The cell list ``build/tech/cells.txt`` names every cell with its class and views. From the kit on this machine it holds 437 cells: 375 logic cells, 12 clock cells, 14 delay cells and 36 removed cells. Each stage sets its own don't-use list from it:
 
-==========  ======================================  ====================
-List        Not used                                Stages
-==========  ======================================  ====================
-``synth``   clock, delay, clock-gate, latch, scan   synthesis
-``place``   clock, delay                            placement, setup repair
-``cts``     delay                                   clock tree synthesis
-``hold``    clock                                   hold repair
-==========  ======================================  ====================
+=========  =====================================  =======================
+List       Not used                               Stages
+=========  =====================================  =======================
+``synth``  clock, delay, clock-gate, latch, scan  synthesis
+``place``  clock, delay                           placement, setup repair
+``cts``    delay                                  clock tree synthesis
+``hold``   clock                                  hold repair
+=========  =====================================  =======================
 
 The SRAM views are run-time copies. Their Liberty loses the 0.04 ns transition limit on address and mask pins, which no cell in the kit meets, and the SDC's limit holds those pins instead. Their LEF gains an antenna gate area on every input, so that antenna repair protects the SRAM gates.
 
@@ -112,14 +112,14 @@ Margin table
 
 ``flow/margins.tcl`` gives each stage through global routing a setup margin, which repair at that stage aims for above the 375 ps of clock uncertainty:
 
-=========  ==========  ==================================================
-Stage      Margin      Not yet seen at that stage
-=========  ==========  ==================================================
-floorplan  0.60 ns     placement, scan, clock tree and repair buffers
-place      0.40 ns     clock skew and the tree's displacement of cells
-cts        0.25 ns     detours of routed wires, estimate against extraction
-grt        0.10 ns     estimate against extraction
-=========  ==========  ==================================================
+=========  =======  ====================================================
+Stage      Margin   Not yet seen at that stage
+=========  =======  ====================================================
+floorplan  0.60 ns  placement, scan, clock tree and repair buffers
+place      0.40 ns  clock skew and the tree's displacement of cells
+cts        0.25 ns  detours of routed wires, estimate against extraction
+grt        0.10 ns  estimate against extraction
+=========  =======  ====================================================
 
 The rule (requirement 5) is that no endpoint that met the tree stage's margin after clock tree synthesis fails at sign-off. ``scripts/margin_check.tcl`` times every functional endpoint at the slow corner after the tree (placement estimate, propagated clocks) and on the routed block with extracted parasitics, and fails on any endpoint that met the margin before and has negative slack after. It also prints the largest post-tree slack among the failing endpoints, which is the smallest margin that would have kept the rule, and the largest loss of slack from the tree to extraction. The margins are chosen from those two figures.
 
@@ -140,7 +140,9 @@ Insertion delay at the slow corner must stay at or below 3.5 ns at every sink, m
 Repair and routing
 ==================
 
+* Before repair, placement splits ``scan_en`` (about 8,700 pins) by location into a tree of ``buf_8`` cells, at most 40 pins on each (``flow/fanout.tcl``). Repair would otherwise grow it one buffer at a time, and every flop that it resized made the timer visit all 8,700 pins again, which took repair from 15 to 65 minutes.
 * Setup repair uses the ``place`` list and the stage's margin, and hold repair the ``hold`` list with a margin of 50 ps at the fast corner. Every repair sees both corners.
+* Setup repair at placement sizes cells, swaps pins and clones gates, but does not rebuffer. Rebuffering strung about 40 ``buf_1`` cells along one carry path at a single spot, and legalization spread them into a path 7 ns longer than the one that it had repaired.
 * ``conb_1`` gets one site of padding on each side before each legalization, because it breaks npc.2 beside some cells.
 * Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 45%, 35%, 10% and 10% on met1 to met4. They are set in the global-route stage, because the placer reads them too and would inflate the cells.
 * Antenna diodes are inserted after global routing with a ratio margin of 30%, and again after detailed routing, for up to three rounds, with a ratio margin of 10%.
@@ -153,16 +155,16 @@ The final stage places fill cells (no decap after routing, because decap cells c
 
 ``make views`` writes the hand-off views into ``build/autofocus/views/``:
 
-=========================  ==================================================
-File                       Contents
-=========================  ==================================================
-``autofocus.gds``          layout
-``autofocus.lef``          abstract
+===================================================================================================  ==========================================================
+File                                                                                                 Contents
+===================================================================================================  ==========================================================
+``autofocus.gds``                                                                                    layout
+``autofocus.lef``                                                                                    abstract
 ``autofocus__<corner>.lib`` timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``
-``autofocus.<corner>.spef``  extracted parasitics at ``slow``, ``typical`` and ``fast``
-``autofocus.v``            netlist
-``autofocus.sdc``          functional constraints after the tree
-=========================  ==================================================
+``autofocus.<corner>.spef``                                                                          extracted parasitics at ``slow``, ``typical`` and ``fast``
+``autofocus.v``                                                                                      netlist
+``autofocus.sdc``                                                                                    functional constraints after the tree
+===================================================================================================  ==========================================================
 
 Each timing model is written in a session with only its own corner loaded, because with several corners loaded the fast model gets the slow clock-to-output. The models are written from a copy of the functional SDC without ``set_driving_cell``, because the model would otherwise count the port's driver into every arc.
 
@@ -183,4 +185,4 @@ The stages run in order from ``make place``:
    make views
    make flow-checks      # insertion delay, RC correlation, margin rule
 
-Each stage has a content stamp in ``build/stamps/``, so it is rerun when the hash of its inputs changes. ``THREADS`` (default 8) sets the thread count. Detailed routing of the full block takes one to two hours on eight threads. The three checks write ``insertion_delay.txt``, ``rc_correlation.txt`` and ``margin_check.txt`` beside the databases.
+Each stage has a content stamp in ``build/stamps/``, so it is rerun when the hash of its inputs changes. ``THREADS`` (default 8) sets the thread count. On eight threads global placement takes under a minute, the place stage about 20 minutes and the clock tree stage about 7. The global route stage has not yet converged on this design, and detailed routing has not been run. The three checks write ``insertion_delay.txt``, ``rc_correlation.txt`` and ``margin_check.txt`` beside the databases.

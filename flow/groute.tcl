@@ -31,7 +31,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/4_groute.congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin [dict get $setup_margin grt] -repair_tns 100
+# Rebuffering is left out, as at placement: its chains of buf_1 cells at one
+# spot come apart in legalization.
+repair_timing -setup -setup_margin [dict get $setup_margin grt] -repair_tns 100 -skip_buffering
 set hold_margin 0.05
 use_cells_for hold
 repair_timing -hold -hold_margin $hold_margin

@@ -129,3 +129,39 @@ Start to end                                                     WNS (ns)  Endpo
 ===============================================================  ========  =========
 
 A half-product path has about 30 cells, mostly small XOR and AOI cells at 0.4 to 0.9 ns each, and only a few wire buffers. Timed without wires on the synthesized netlist, ABC's delay target decides much of it: at ``-D 12500`` the product path has -1.40 ns and the half product +0.51 ns, at ``-D 7000`` +1.88 ns and +2.05 ns, for 0.8% more area. The multiplier and the combine stage are being split over two stages each in the RTL.
+
+Pipelined lanes and setup repair at placement
+=============================================
+
+With the lanes' multiplier split over two more stages (commit 890e013) and ABC mapping for 7 ns, the legalized placement reached WNS -4.924 ns and TNS -430 ns. The worst group is now the combine stage's 33-bit carry-propagate add with the product shift (about 17 gate levels and 4 ns of wire buffers).
+
+Setup repair was then added to the place stage, ahead of legalization, against the placement margin of 0.40 ns. The first run let repair rebuffer, and it hung about 40 ``buf_1`` cells on one carry path (``rebuffer11055`` to ``rebuffer11087``), all at one spot. Its own estimate ended at -2.259 ns, but legalization spread the chain and the path came out at -11.881 ns. Without rebuffering (``-skip_buffering``: sizing, pin swaps and cloning only) the stage gives:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 10325 slew violations.
+   [INFO RSZ-0038] Inserted 9514 buffers in 8766 nets.
+   max displacement          350.2 u
+   place: worst setup slack -2.120 ns, total -104.183 ns
+
+==============  ===============  ================  ======================
+Figure          No setup repair  With rebuffering  Sizing, swaps, cloning
+==============  ===============  ================  ======================
+WNS func, slow  -4.924 ns        -11.881 ns        -2.120 ns
+TNS             -430 ns          -259 ns           -104 ns
+stage time      18 min           20.5 min          19 min
+==============  ===============  ================  ======================
+
+Remaining groups: the combine add (-2.12 ns on ``product_re``, -1.62 ns on ``product_im``), the sequencer's four-lane sum (-1.63 ns), ``ring_dout`` to its port (-1.32 ns, because the placer pulled ``config_ring`` to the west corner, 2.3 mm from the ring pins) and the column-sweep accumulators (-0.62 ns). The placement goal of -0.625 ns is still missed.
+
+Ring fence, reset tree and a second add split
+=============================================
+
+Two placement changes followed the path list:
+
+* ``config_ring`` is fenced during global placement in a single rectangle at the east end of the north strip, under the ring pins, where there is no macro. Its cells now average (2296, 1651) um, and ``ring_dout`` no longer misses its port budget.
+* The synchronized core reset (556 pins) gets a buffer tree by location before repair, like ``scan_en`` (34 buffers in two levels).
+
+On the same synthesized netlist the place stage then gives WNS -2.401 ns and TNS -153.7 ns, against -2.120 ns and -104.2 ns without the two changes. The difference is placement noise on the lanes' paths: the worst group is again the combine add (-2.40 ns on ``product_im``, -2.06 ns on ``product_re``), followed by the image stream's ``img_tvalid`` to ``u_ingest.lines_left`` (-1.92 ns) and the column accumulators (-1.41 ns).
+
+A further RTL round split the combine stage's 33-bit add into two halves and the sequencer's four-lane sum into a carry-save reduction and an add, one more cycle each. The bench, coverage and mutants held (25 of 30, 17 of 20), but timed without wires the new half stages came out at 9.1 to 10.0 ns, no faster than the whole add. The 17-bit low half is mapped as a chain of ``maj3_1`` cells at about 0.9 ns each, although a lone 17-bit add synthesized with the same options becomes a Kogge-Stone tree ten gates deep, and ABC's target (5 or 7 ns) changed none of the figures. The split was not kept: the logic depth of these adds is set by the synthesis script (the ``-arith_tree`` full-adder chains), and that is the next thing to change. Synthesis without ``-arith_tree`` was tried on the split RTL and moved the groups by -0.5 to +1.4 ns without wires, no clear gain either.

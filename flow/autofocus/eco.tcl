@@ -33,7 +33,9 @@ remove_fillers
 global_route -start_incremental
 use_cells_for place
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Rebuffering is left out, as at placement: its chains of buf_1 cells at one
+# spot come apart in legalization.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
 use_cells_for hold
 repair_timing -hold -hold_margin 0.02
 use_cells_for place

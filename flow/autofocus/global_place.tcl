@@ -104,10 +104,31 @@ foreach inst [$block getInsts] {
 }
 dict for {pattern count} $seeded { puts "global: $count cells seeded for $pattern" }
 
+# RING FENCE
+# config_ring is held under the ring pins at the east end of the north
+# strip. Left free, its handshake with the core pulled it to the west
+# corner, 2.3 mm from the pins, and ring_dout missed its 2.5 ns to the port.
+# The strip has no macro there, so a single rectangle serves as the fence,
+# and it is removed again after global placement.
+set ring_region [odb::dbRegion_create $block ring]
+$ring_region setRegionType EXCLUSIVE
+odb::dbBox_create $ring_region [expr {$core_x1 - 300000}] $imag_y1 $core_x1 $core_y1
+set ring_group [odb::dbGroup_create $ring_region ring]
+set ring_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_config_ring\.} [$inst getName]]} {
+    $ring_group addInst $inst
+    incr ring_cells
+  }
+}
+puts "global: $ring_cells config_ring cells fenced under the ring pins"
+
 # GLOBAL PLACEMENT
 # One site of padding on each side leaves room for repair buffers.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
+odb::dbGroup_destroy $ring_group
+odb::dbRegion_destroy $ring_region
 
 # A placement that diverged leaves cells piled on the macros, and repair and
 # legalization then take hours, so such a run stops here.

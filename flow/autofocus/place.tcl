@@ -5,15 +5,26 @@ source [file join $block_dir setup.tcl]
 load_stage 2_1_global
 use_cells_for place
 
-# SCAN ENABLE TREE
-# scan_en reaches every flop and clock gate. It gets a buffer tree by
-# location before repair, which would otherwise grow it one buffer at a time.
+# SCAN ENABLE AND RESET TREES
+# scan_en reaches every flop and clock gate, and the synchronized core reset
+# about 550 reset pins across the die. Each gets a buffer tree by location
+# before repair, which would otherwise grow it one buffer at a time; repair
+# made the reset a chain of ten buffers, 5 ns from the synchronizer to the
+# last pin.
 source [file join $flow_dir fanout.tcl]
 build_fanout_tree scan_en 40 sky130_fd_sc_hd__buf_8
+build_fanout_tree core_rst_n 24 sky130_fd_sc_hd__buf_8
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# SETUP REPAIR
+# Sizing, pin swaps and cloning on the placed wires, against the placement
+# margin. Rebuffering is left out here: it strung about 40 buf_1 cells on
+# one carry path at a single spot, which legalization then spread into a
+# path 7 ns longer than the one that it repaired.
+repair_timing -setup -setup_margin [dict get $setup_margin place] -repair_tns 100 -skip_buffering
 write_db $out_dir/2_2_repair.odb
 
 # Repair drops wire buffers along nets that cross the macros, up to 340 um
