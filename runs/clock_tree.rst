@@ -45,3 +45,31 @@ v6    v2 with clusters 20 within 50 um and ``-balance_levels``                  
 ====  =============================================================================  ========  ========  ========  =======
 
 The stock builder cannot meet 3.5 ns here, so the tree has to be designed from the floorplan: a trunk from the ``clk`` pin up the bank1 to bank2 gap, branches along channels 1 and 2 and the north strip, and leaf trees built below taps on those branches, with the clock gates fed from the taps rather than from the bottom of the tree. That has not been done yet, and the figures above stand as the open item ``insertion_delay`` in signoff/pending.
+
+Tree on the pipelined lanes
+===========================
+
+The same clock script on the placement with setup repair (WNS -2.120 ns, commit 890e013 with ``-skip_buffering`` in the place stage) took 4 minutes:
+
+.. code-block:: text
+
+   cts_tree: clk slow sinks 9736 insertion delay 3.744 to 6.433 ns, spread 2.689 ns
+   cts_before_repair: slow setup WNS -2.570 TNS -160.310 ns, hold WNS -1.339 TNS -204.240 ns
+   [INFO RSZ-0032] Inserted 1049 hold buffers.
+   cts: worst setup slack -4.576 ns, worst hold slack 0.042 ns
+
+The pipeline added 1,180 flops, and the spread of the tree grew from 1.8 to 2.7 ns, so 1,287 endpoints missed hold before repair. The worst setup path after repair is the release of the core reset. Placement repair had buffered the synchronized reset, about 550 pins, as a chain of ten ``buf_16`` cells (5.6 ns from the synchronizer to the last pin), and it is timed from a late branch of the tree to an early one. The place stage now builds that net's buffer tree by location before repair, as it does for ``scan_en``.
+
+With the reset tree and without rebuffering
+===========================================
+
+With the reset tree of the place stage and with rebuffering left out of the tree stage's setup repair (commit f44f792, ``make cts``, 224 s), the stage ends with hold met and setup at -2.698 ns:
+
+.. code-block:: text
+
+   cts: clk slow sinks 9736 insertion delay 4.498 to 6.293 ns, spread 1.796 ns
+   cts: ring_clk slow sinks 92 insertion delay 0.915 to 0.940 ns, spread 0.025 ns
+   cts: slow setup WNS -2.698 TNS -220.985 ns, hold WNS 0.000 TNS 0.000 ns
+   cts: worst setup slack -2.698 ns, worst hold slack 0.043 ns
+
+The same run with rebuffering (and the reset tree) had ended at -11.579 ns, on chains of ``rebuffer`` cells spread by legalization, as at placement. The insertion delay is unchanged in kind, 4.50 to 6.29 ns at the slow corner against 3.5 ns.

@@ -137,3 +137,43 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - global_route.rst
+   * - setup repair at placement, with rebuffering
+     - 890e013 (place stage edited)
+     - placement
+     - -11.881
+     - -259
+     - \-
+     - \-
+     - \-
+     - \-
+     - placement.rst
+   * - setup repair without rebuffering
+     - 890e013 (place stage edited)
+     - placement
+     - -2.120
+     - -104
+     - \-
+     - \-
+     - \-
+     - \-
+     - placement.rst
+   * - reset tree, ring fence
+     - f44f792
+     - placement
+     - -2.401
+     - -154
+     - +0.124
+     - \-
+     - \-
+     - 770,702
+     - placement.rst
+   * - clock tree, no rebuffering
+     - f44f792
+     - clock tree
+     - -2.698
+     - -221
+     - +0.043
+     - \-
+     - \-
+     - 803,682
+     - clock_tree.rst

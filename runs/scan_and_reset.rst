@@ -87,6 +87,17 @@ The stitching now removes the buffer and the tie cell behind each ``scan_out`` o
    scan_shift: 329 s
    scan_shift: PASS
 
+On the pipelined lanes
+----------------------
+
+Run again on the globally placed database of commit f44f792 (9,808 scan flops, seven chains of 1,388 on ``clk`` and one of 92 on ``ring_clk``), all eight chains pass, in 426 s. Chain 6 ends on the second stage of a reset synchronizer, which the stitching allows. ``scripts/reset_sim`` passes on that commit's synthesized netlist in 9 s.
+
+.. code-block:: text
+
+   chain 7: 92 flops, 8274 strobes compared, 0 mismatches, 0 unknown, pass
+   scan_shift: PASS
+   reset_sim: PASS
+
 Reset
 =====
 

@@ -4,9 +4,9 @@
 
 ![placement](runs/placement.png)
 
-The picture is the legalized placement of commit 890e013 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png.
+The picture is the legalized placement of commit f44f792 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png.
 
-**Status: not signed off.** The RTL, testbench, model and the flow through placement and the clock tree are in place and run. The global route still overflows, so no detailed route, GDS, extracted timing, power, IR or deck figure exists yet, and `make signoff` has not been run end to end. Every open item is listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL, testbench, model and the flow through placement and the clock tree are in place and run (`make cts`, commit f44f792). The global route still overflows, so no detailed route, GDS, extracted timing, power, IR or deck figure exists yet, and `make signoff` has not been run end to end. Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -17,15 +17,15 @@ The picture is the legalized placement of commit 890e013 (`scripts/unit_map`): m
 | testbench on RTL | 12 runs pass | 12 of 12 pass | signoff `bench` (890e013; CI on aa19ab6) |
 | coverage of lines and branches | 90% | 99.6% of lines, 99.3% of branches | signoff `coverage` (890e013; CI on aa19ab6) |
 | mutants | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 (open) | signoff `mutants` (CI on aa19ab6), runs/mutants.rst |
-| cells | about 38,000 (estimate) | 60,814 cells, 510,232 um2 at four lanes | synthesis (890e013) |
+| cells | about 38,000 (estimate) | 60,804 cells (signoff `size`), 510,232 um2 at four lanes | synthesis (890e013) |
 | starting utilization | 45% | 44.90% | floorplan, build/autofocus/outline.txt (890e013) |
 | outline | 1.5 wide to 1 tall | core 2512.06 x 1675.52 um | floorplan (890e013), doc/floorplan.rst |
 | supply grid | every macro on vccd1 and vssd1 | both nets connected at every macro (check_power_grid) | floorplan and place (4b37f5a and later) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns | placed WNS -4.924 ns, ideal clocks (open) | place, runs/placement.rst (890e013) |
-| clock insertion delay | at most 3.5 ns | 4.19 to 6.03 ns at the slow corner (open) | cts, runs/clock_tree.rst (4b37f5a) |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS -2.401 ns (ideal clocks); after the tree -2.698 ns, hold +0.043 ns (open) | place and cts, runs/placement.rst, runs/clock_tree.rst (f44f792) |
+| clock insertion delay | at most 3.5 ns | 4.50 to 6.29 ns at the slow corner (open) | cts, runs/clock_tree.rst (f44f792) |
 | global route | no overflow | 66,220 after 30 extra iterations (open) | runs/global_route.rst (890e013) |
-| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass | `scripts/scan_shift` on the stitched global placement (df59aaa), runs/scan_and_reset.rst |
-| no control output unknown after reset | four-state simulation | passes | `scripts/reset_sim` on the synthesized and stitched netlists (3019220), runs/scan_and_reset.rst |
+| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass (9,808 flops) | `scripts/scan_shift` on the stitched global placement (f44f792), runs/scan_and_reset.rst |
+| no control output unknown after reset | four-state simulation | passes | `scripts/reset_sim` on the synthesized netlist (f44f792), runs/scan_and_reset.rst |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -64,10 +64,10 @@ Model and cases:
 
 ## Open items
 
-- Routing: the global route of the placed block overflows (66,220 after 30 extra iterations, met2 88% used), most of it where nets are pushed over the macros because the channels around them are full. The placed cell area is 1.5 times the synthesized area (773,772 um2 against 510,232 um2), so the 45% starting utilization ends near 68% of the free area. Detailed routing, fill, GDS, extraction, views and `make signoff` have not been run. runs/global_route.rst gives the congestion map and the changes to try next (an iterative CORDIC, lane placement that keeps fewer nets across rows A and B, routability-driven placement).
-- Placement timing: WNS -4.924 ns against the goal of -0.625 ns after the multiplier pipeline. The worst paths are the 33-bit carry-propagate add of the combine stage and the column-sweep accumulators (runs/placement.rst).
-- Clock tree: 4.19 to 6.03 ns of insertion at the slow corner against 3.5 ns. Six settings of the stock tree builder were tried; a tree designed from the floorplan is still to be written (runs/clock_tree.rst).
+- Routing: the global route of the placed block overflows (66,220 after 30 extra iterations, met2 88% used), most of it where nets are pushed over the macros because the channels around them are full. The placed cell area is 1.5 times the synthesized area (770,702 um2 against 510,232 um2), so the 45% starting utilization ends near 68% of the free area. Detailed routing, fill, GDS, extraction, views and `make signoff` have not been run. runs/global_route.rst gives the congestion map and the changes to try next (an iterative CORDIC, lane placement that keeps fewer nets across rows A and B, routability-driven placement).
+- Placement timing: WNS -2.401 ns against the goal of -0.625 ns. The worst paths are 33-bit and 32-bit adds (the combine stage's carry-propagate add, the column-sweep accumulators, the sequencer's four-lane sum), which synthesis maps as ripple chains of `maj3` cells. Splitting them in the RTL did not help without a change to the synthesis of adders (runs/placement.rst).
+- Clock tree: 4.50 to 6.29 ns of insertion at the slow corner against 3.5 ns. Six settings of the stock tree builder were tried; a tree designed from the floorplan is still to be written (runs/clock_tree.rst).
 - Mutants: 25 of 30 caught against a bar of 26. The survivors are analysed in `runs/mutants.rst`.
-- Size: 60,814 cells at four lanes against the requirements' estimate of about 38,000. The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four. The RTL does not yet take a lane count other than four.
+- Size: 60,804 cells at four lanes against the requirements' estimate of about 38,000. The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four. The RTL does not yet take a lane count other than four.
 - The testbench reads fresh status with two ring updates 8 ring periods apart, where the interface notes promise fresh status only after 14.
 - The SRAM macros have a typical Liberty view only, so every timing figure that involves them is an estimate, derated 10% each way.
