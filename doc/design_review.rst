@@ -1,6 +1,6 @@
-============================
+==============================
 Autofocus block: design review
-============================
+==============================
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below came with a failing case. The plan was changed for every one, and the last column names the test or run that covers it. A second reading of the plan added S1 and S2.
 
@@ -57,7 +57,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The rotated line buffers' supply bars run horizontally, so a general met5 pitch rarely lands a via4 on them.
      - medium
      - The floorplan script places met5 straps of their own over each rotated bar, found by query.
-     - CI check for unconnected supplies, and the sign-off grid and macro checks.
+     - ``check_power_grid`` on both supplies in the floorplan stage, which CI runs and which stops on an open macro pin, and the sign-off grid and macro checks once a routed database exists.
    * - R10
      - A core reset with 20 of 64 phase words taken left both streams out of frame.
      - medium

@@ -132,7 +132,7 @@ lane 3                                                     channel 2 east of ``l
 ``normalize``, ``twiddle_rom``, ``cordic``, ``phase_out``  the east strip beside rows A and B
 ``ingest``                                                 the west strip beside ``line0``
 ``line_buffer``                                            the read gap between the line buffers
-``config_ring``                                            the last 200 um of the north strip
+``config_ring``                                            fenced in the last 300 um of the north strip, under the ring pins
 every other cell                                           channel 2 west of the bank3 pair
 =========================================================  =============================================================================================
 
