@@ -35,4 +35,6 @@ The lanes fill their L-shaped areas completely, and the CORDIC (9,560 cells, 16 
 * Placement that keeps each lane's write registers in its gap and the rest of the lane in channel 1, so that fewer lane nets span the whole height of rows A and B.
 * Routability-driven global placement, which inflates cells in crowded bins. It costs runtime and has not been run here.
 
+A third route, of the tree of commit f44f792 (setup repair at placement, reset tree, ``config_ring`` fenced) with the lighter adjustments and 30 extra iterations, ran a first round of 30 iterations and 17 of a second in 40 minutes without finishing, and was stopped, so no overflow figure exists for that placement.
+
 Detailed routing was not started, because the global route still overflows.
