@@ -4,7 +4,7 @@ Global route of the channels
 
 Two global routes were run, both with the signal layers met1 to met4 and the macros blocking all four:
 
-* ``make groute`` on the tree of the first clock tree run (runs/clock_tree.rst), which is the seeded placement of the earlier lane RTL, with the adjustments in ``flow/groute.tcl`` (0.45, 0.35, 0.10 and 0.10 on met1 to met4). The router ran more than 100 extra iterations without clearing the overflow, and the stage was still in its first ``global_route`` when this record was written.
+* ``make groute`` on the tree of the first clock tree run (runs/clock_tree.rst), which is the seeded placement of the earlier lane RTL, with the adjustments in ``flow/groute.tcl`` (0.45, 0.35, 0.10 and 0.10 on met1 to met4). The router ran more than 100 extra iterations without clearing the overflow, and the stage was stopped after about 90 minutes, still in its first ``global_route``.
 * A separate route of the legalized placement of the pipelined lane RTL (WNS -4.924 ns, before setup repair), with lighter adjustments (0.30, 0.20, 0.05 and 0.05) and 30 extra iterations, which took 14 minutes:
 
 .. code-block:: text
