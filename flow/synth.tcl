@@ -37,9 +37,23 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sky130_fd_sc_hd__buf_4"
 puts $handle "set_load 0.005"
 close $handle
-# ABC maps for a 7 ns target, not the 12.5 ns period: its delays carry no
-# wire, and placement adds 2 to 4 ns on the lanes' paths.
-abc -liberty $slow_lib -constr $constraints -D 7000 {*}$dont_use
+# ABC's stock script rewrites for area first (dc2), which folds the
+# Kogge-Stone adders back into carry chains of 20 and more gates (10 ns at
+# the slow corner for a 32-bit add). This script keeps the prefix structure
+# and maps for delay with a 4 ns target, leaving room for placement wires.
+set abc_script $out/abc.script
+set handle [open $abc_script w]
+puts $handle "strash"
+puts $handle "&get -n"
+puts $handle "&st"
+puts $handle "&dch -f"
+puts $handle "&nf -p -D 4000"
+puts $handle "&put"
+puts $handle "buffer -p"
+puts $handle "upsize -D 4000"
+puts $handle "dnsize -D 4000"
+close $handle
+abc -liberty $slow_lib -constr $constraints -script $abc_script {*}$dont_use
 
 # FLATTEN
 yosys rename -enumerate -pattern cell% t:*

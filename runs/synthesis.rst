@@ -49,3 +49,40 @@ cells                    63,132      62,094
 =======================  ==========  ==========
 
 Not checked: timing with scan flops and placed wires, which the placement record gives.
+
+Adders through ABC
+==================
+
+The placed design still missed by 2.4 ns on 32- and 33-bit adds (runs/placement.rst), and each of them was a chain of about 20 ``a31oi``, ``o311ai`` and ``maj3`` cells. A 32-bit register-to-register add synthesized alone showed the cause. The Kogge-Stone map leaves Yosys as a prefix network, and ABC's stock script (``dc2`` and ``&dch`` before ``&nf``) rewrites it for area into a carry chain, whatever delay target it is given (``-D`` 1500 to 7000 gave the same netlist):
+
+==============================================  =====  ===========  ==========================
+ABC script, 32-bit add alone                    Cells  Area (um2)   Register to register, ss
+==============================================  =====  ===========  ==========================
+stock, ``-D 3000``                              279    3,292        8.01 ns
+``strash; dch -f; map -D 3000``, sizing         492    3,842        3.49 ns
+``&st; &dch -f; &nf -p -D 3000``, sizing        378    3,502        3.37 ns
+==============================================  =====  ===========  ==========================
+
+``flow/synth.tcl`` now writes the last script with a 4 ns target and hands it to ABC. On the whole block, timed without wires (ideal clocks, ss, 375 ps uncertainty, 5% late derate, ``sta`` on the netlist):
+
+================================  ==============  ==============  ==============
+Endpoints                         stock, 7 ns     script, 4 ns    script, 6 ns
+================================  ==============  ==============  ==============
+lane ``product_re``               9.49 ns         5.72 ns         6.25 ns
+lane ``sum_im``                   10.58 ns        6.03 ns         6.92 ns
+sequencer ``held_sum_im``         10.36 ns        5.07 ns         5.92 ns
+lane ``write_imag_data``          10.36 ns        5.79 ns         6.43 ns
+worst ``clk`` path                10.58 ns        6.95 ns         7.44 ns
+cells                             60,814          62,875          62,875
+cell area                         510,232 um2     544,860 um2     541,855 um2
+================================  ==============  ==============  ==============
+
+The deepest ``clk`` path is now the shift unit's read address (6.95 ns). The cell area grew by 6.8%, and the outline grows with it (core 2534.60 x 1689.12 um at 45.08%).
+
+On the placement (``make place``, 4 threads), the lanes' product and accumulator paths, which had missed by up to 2.4 ns, now meet with 0.1 to 0.5 ns to spare, and 51 endpoints miss before setup repair instead of 377. What is left is the image stream's input path into ``ingest`` (``img_tvalid`` to ``lines_left``, -3.90 ns after repair) and the CORDIC's ready into the sequencer's drain counter (-1.57 ns):
+
+.. code-block:: text
+
+   place: worst setup slack -3.902 ns, total -42.158 ns
+
+Placed cell area is 836,442 um2 (buffers 179,639), 69.2% of the core less macros and halos.
