@@ -47,6 +47,7 @@ module autofocus #(
   // CONFIGURATION RING
   logic [17:0] config_core;
   logic        config_valid;
+  logic        config_load;
   logic [13:0] status_core;
   logic [5:0]  tiles;
   logic [4:0]  norm;
@@ -68,6 +69,7 @@ module autofocus #(
     .ring_dout    (ring_dout),
     .config_core  (config_core),
     .config_valid (config_valid),
+    .config_load  (config_load),
     .status_core  (status_core)
   );
 
@@ -97,6 +99,7 @@ module autofocus #(
     .img_tready         (img_tready),
     .config_core        (config_core),
     .config_valid       (config_valid),
+    .config_load        (config_load),
     .line_write         (line_write),
     .line_buffer_select (line_buffer_select),
     .line_address       (line_address),

@@ -11,6 +11,7 @@ module config_ring (
   output logic        ring_dout,
   output logic [17:0] config_core,
   output logic        config_valid,
+  output logic        config_load,   // the core takes a new configuration at this edge
   input  logic [13:0] status_core
 );
 
@@ -165,6 +166,7 @@ module config_ring (
   );
 
   assign capture = request_core ^ acknowledge_toggle;
+  assign config_load = capture;
 
   always_ff @(posedge clk or negedge core_handshake_reset_n) begin
     if (!core_handshake_reset_n) begin

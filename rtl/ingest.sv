@@ -13,6 +13,7 @@ module ingest (
   // CONFIGURATION
   input  logic [17:0] config_core,
   input  logic        config_valid,
+  input  logic        config_load,
 
   // LINE BUFFER WRITE
   output logic        line_write,
@@ -41,6 +42,34 @@ module ingest (
   output logic        long_line
 );
 
+  // PORT REGISTER
+  // An accepted sample is registered before anything decides on it, and
+  // img_tready is a flop. The flop looks one sample ahead, so it is set only
+  // when the sample it admits can be written in the cycle after it arrives.
+  logic        port_ready;
+  logic        port_accept;
+  logic        held_valid;
+  logic [23:0] held_data;
+  logic        held_last;
+
+  assign img_tready = port_ready;
+  assign port_accept = img_tvalid & port_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= port_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_accept) begin
+      held_data <= img_tdata;
+      held_last <= img_tlast;
+    end
+  end
+
   // INPUT STAGE
   logic [2:0]  write_slot;
   logic [5:0]  sample_index;
@@ -50,17 +79,20 @@ module ingest (
   logic [7:0]  lines_left;
   logic [1:0]  hold;          // a buffer held as a tile's scratch
   logic        release_next;  // the held buffer that the next sent tile frees
-  logic        accept;
   logic        take_sample;
   logic        sample_write;
   logic        line_end;
   logic        tile_last_line;
   logic        tile_start;
   logic [7:0]  tile_length;
+  logic [2:0]  write_slot_next;
+  logic [5:0]  sample_index_next;
+  logic        dropping_next;
+  logic        filling_next;
+  logic        in_tile_next;
+  logic [7:0]  lines_left_next;
 
-  assign img_tready = config_valid & (dropping | (~filling & ~slot_full[write_slot] & ~hold[write_slot[2]]));
-  assign accept = img_tvalid & img_tready;
-  assign take_sample = accept & ~dropping;
+  assign take_sample = held_valid & ~dropping;
   assign sample_write = take_sample | filling;
   assign line_end = sample_write & (sample_index == 6'd63);
   assign tile_last_line = (lines_left == 8'd0);
@@ -68,6 +100,45 @@ module ingest (
 
   // A tile length of 0 acts as 1
   assign tile_length = (config_core[13:6] == 8'd0) ? 8'd1 : config_core[13:6];
+
+  always_comb begin
+    sample_index_next = sample_index;
+    if (sample_write) begin
+      sample_index_next = sample_index + 6'd1;
+    end
+
+    filling_next = filling;
+    if (take_sample && held_last && sample_index != 6'd63) begin
+      filling_next = 1'b1;
+    end else if (line_end) begin
+      filling_next = 1'b0;
+    end
+
+    dropping_next = dropping;
+    if (take_sample && !held_last && sample_index == 6'd63) begin
+      dropping_next = 1'b1;
+    end else if (held_valid && held_last) begin
+      dropping_next = 1'b0;
+    end
+
+    write_slot_next = write_slot;
+    if (line_end) begin
+      write_slot_next = tile_last_line ? {~write_slot[2], 2'b00} : write_slot + 3'd1;
+    end
+
+    in_tile_next = in_tile;
+    lines_left_next = lines_left;
+    if (tile_start) begin
+      in_tile_next = 1'b1;
+      lines_left_next = tile_length - 8'd1;
+    end else if (line_end) begin
+      if (tile_last_line) begin
+        in_tile_next = 1'b0;
+      end else begin
+        lines_left_next = lines_left - 8'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,37 +151,19 @@ module ingest (
       short_line <= 1'b0;
       long_line <= 1'b0;
     end else begin
-      if (sample_write) begin
-        sample_index <= sample_index + 6'd1;
-      end
+      write_slot <= write_slot_next;
+      sample_index <= sample_index_next;
+      dropping <= dropping_next;
+      filling <= filling_next;
+      in_tile <= in_tile_next;
+      lines_left <= lines_left_next;
 
-      if (take_sample && img_tlast && sample_index != 6'd63) begin
-        filling <= 1'b1;
+      if (take_sample && held_last && sample_index != 6'd63) begin
         short_line <= 1'b1;
-      end else if (line_end) begin
-        filling <= 1'b0;
       end
 
-      if (take_sample && !img_tlast && sample_index == 6'd63) begin
-        dropping <= 1'b1;
+      if (take_sample && !held_last && sample_index == 6'd63) begin
         long_line <= 1'b1;
-      end else if (accept && img_tlast) begin
-        dropping <= 1'b0;
-      end
-
-      if (tile_start) begin
-        in_tile <= 1'b1;
-        lines_left <= tile_length - 8'd1;
-      end else if (line_end) begin
-        if (tile_last_line) begin
-          in_tile <= 1'b0;
-        end else begin
-          lines_left <= lines_left - 8'd1;
-        end
-      end
-
-      if (line_end) begin
-        write_slot <= tile_last_line ? {~write_slot[2], 2'b00} : write_slot + 3'd1;
       end
     end
   end
@@ -120,16 +173,18 @@ module ingest (
   // closed to ingest until the tile's last phase word has been taken.
   logic       hold_set;
   logic [1:0] hold_after_release;
+  logic [1:0] hold_next;
 
   assign hold_set = line_end & tile_last_line;
   assign hold_after_release = hold & ~(tile_sent ? (2'b01 << release_next) : 2'b00);
+  assign hold_next = hold_after_release | (hold_set ? (2'b01 << write_slot[2]) : 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 2'b00;
       release_next <= 1'b0;
     end else begin
-      hold <= hold_after_release | (hold_set ? (2'b01 << write_slot[2]) : 2'b00);
+      hold <= hold_next;
       if (hold_set && hold_after_release == 2'b00) begin
         release_next <= write_slot[2];
       end else if (tile_sent) begin
@@ -158,7 +213,7 @@ module ingest (
     if (sample_write) begin
       stage_slot <= write_slot;
       stage_index <= sample_index;
-      stage_data <= filling ? 24'd0 : img_tdata;
+      stage_data <= filling ? 24'd0 : held_data;
       stage_end <= (sample_index == 6'd63);
       stage_tile_last <= tile_last_line;
     end
@@ -220,17 +275,24 @@ module ingest (
   // LINE SLOTS
   logic [5:0] peak [8];
 
+  logic [7:0] slot_full_next;
+
+  always_comb begin
+    slot_full_next = slot_full;
+    for (int index = 0; index < 8; index++) begin
+      if (magnitude_valid && magnitude_end && magnitude_slot == 3'(index)) begin
+        slot_full_next[index] = 1'b1;
+      end else if (release_valid && release_slot == 3'(index)) begin
+        slot_full_next[index] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= 8'd0;
     end else begin
-      for (int index = 0; index < 8; index++) begin
-        if (magnitude_valid && magnitude_end && magnitude_slot == 3'(index)) begin
-          slot_full[index] <= 1'b1;
-        end else if (release_valid && release_slot == 3'(index)) begin
-          slot_full[index] <= 1'b0;
-        end
-      end
+      slot_full <= slot_full_next;
     end
   end
 
@@ -243,6 +305,50 @@ module ingest (
 
   for (genvar index = 0; index < 8; index++) begin : g_peak
     assign slot_peak[6*index +: 6] = peak[index];
+  end
+
+  // PORT READY
+  // The ready flop is set from the state that the sample now arriving will
+  // meet, and the port's own valid and last only pick among the outcomes at
+  // the end. A line ending on TLAST at sample 63 moves the write slot, so
+  // the slot after it is checked for that case.
+  logic       last_line_next;
+  logic [2:0] following_slot_next;
+  logic       slot_open;
+  logic       following_open;
+  logic       open_now;
+  logic       open_after_plain;
+  logic       open_after_last;
+
+  // Compared on the present count rather than on its next value, to keep
+  // the decrement out of this path
+  always_comb begin
+    if (tile_start) begin
+      last_line_next = (tile_length == 8'd1);
+    end else if (line_end && !tile_last_line) begin
+      last_line_next = (lines_left == 8'd1);
+    end else begin
+      last_line_next = tile_last_line;
+    end
+  end
+
+  assign following_slot_next = last_line_next ? {~write_slot_next[2], 2'b00} : write_slot_next + 3'd1;
+  assign slot_open = ~slot_full_next[write_slot_next] & ~hold_next[write_slot_next[2]];
+  assign following_open = ~slot_full_next[following_slot_next] & ~hold_next[following_slot_next[2]];
+  assign open_now = dropping_next | (~filling_next & slot_open);
+  assign open_after_plain = open_now | (sample_index_next == 6'd63);
+  assign open_after_last = dropping_next ? slot_open : ((sample_index_next == 6'd63) & following_open);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_ready <= 1'b0;
+    end else if (!(config_valid || config_load)) begin
+      port_ready <= 1'b0;
+    end else if (port_accept) begin
+      port_ready <= img_tlast ? open_after_last : open_after_plain;
+    end else begin
+      port_ready <= open_now;
+    end
   end
 
   // TILE QUEUE

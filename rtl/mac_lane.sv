@@ -632,19 +632,36 @@ module mac_lane #(
   // A step marked first starts its accumulator afresh; a readout step
   // hands the accumulator's previous value to the sequencer at that edge.
   // The selects are decoded a stage early to keep the add cycle short.
+  // Each accumulator holds the carry out of its low half apart, and the
+  // next add takes it in at bit 16, so the loop is a 16-bit add. Readout
+  // adds the held carry to the high half.
   logic [31:0] sum_re [4];
   logic [31:0] sum_im [4];
+  logic [3:0]  held_carry_re;
+  logic [3:0]  held_carry_im;
   logic [3:0]  sum_load;
   logic [3:0]  sum_keep;
   logic [3:0]  sum_decoded;
   logic        sweep_product;
   logic [31:0] sum_base_re;
   logic [31:0] sum_base_im;
-  logic [31:0] sum_next_re;
-  logic [31:0] sum_next_im;
+  logic        carry_base_re;
+  logic        carry_base_im;
+  logic [16:0] low_next_re;
+  logic [16:0] low_next_im;
+  logic [15:0] high_next_re;
+  logic [15:0] high_next_im;
   logic [1:0]  sum_select;
   logic        readout;
   logic        result_clock;
+
+  // The carry enters as the low bit of both operands, which keeps the sum
+  // a single two-operand add
+  function automatic logic [15:0] add_with_carry(input logic [15:0] first, input logic [15:0] second, input logic carry);
+    logic [16:0] total;
+    total = {first, carry} + {second, carry};
+    add_with_carry = total[16:1];
+  endfunction
 
   assign sweep_product = stage_valid[M3] & (stage_mode[M3] != MODE_ACCUMULATE);
   assign sum_decoded = 4'b0001 << stage_select[M3];
@@ -668,14 +685,20 @@ module mac_lane #(
     end
   end
 
-  assign sum_next_re = sum_base_re + product_re;
-  assign sum_next_im = sum_base_im + product_im;
+  assign carry_base_re = |(held_carry_re & sum_keep);
+  assign carry_base_im = |(held_carry_im & sum_keep);
+  assign low_next_re = 17'(sum_base_re[15:0]) + 17'(product_re[15:0]);
+  assign low_next_im = 17'(sum_base_im[15:0]) + 17'(product_im[15:0]);
+  assign high_next_re = add_with_carry(sum_base_re[31:16], product_re[31:16], carry_base_re);
+  assign high_next_im = add_with_carry(sum_base_im[31:16], product_im[31:16], carry_base_im);
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
       if (sum_load[index]) begin
-        sum_re[index] <= sum_next_re;
-        sum_im[index] <= sum_next_im;
+        sum_re[index] <= {high_next_re, low_next_re[15:0]};
+        sum_im[index] <= {high_next_im, low_next_im[15:0]};
+        held_carry_re[index] <= low_next_re[16];
+        held_carry_im[index] <= low_next_im[16];
       end
     end
   end
@@ -691,8 +714,8 @@ module mac_lane #(
   );
 
   always_ff @(posedge result_clock) begin
-    result_re <= sum_re[sum_select];
-    result_im <= sum_im[sum_select];
+    result_re <= {sum_re[sum_select][31:16] + 16'(held_carry_re[sum_select]), sum_re[sum_select][15:0]};
+    result_im <= {sum_im[sum_select][31:16] + 16'(held_carry_im[sum_select]), sum_im[sum_select][15:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

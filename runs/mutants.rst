@@ -67,3 +67,22 @@ After the multiplier pipeline
 =============================
 
 The lanes' multiplier was rebuilt as Booth arrays in carry-save form over two more stages, and the sequencer registers the lanes' results where they arrive. ``signoff run signoff/autofocus.toml --only mutants`` on that RTL again caught 25 of 30 over all modules and 17 of 20 in control logic. The draw follows each expression's text, so the survivors' numbers moved: they are now 6, 13, 19, 22 and 28 over all modules and 92, 97 and 105 in control logic, the same mutations in substance as in the table above. The four mutants drawn inside the new multiplier code were all caught.
+
+After the port register and the CORDIC queue
+============================================
+
+The image stream is now registered at the port in ``ingest``, the CORDIC runs without stalls behind an output queue, and the lanes' column-sweep accumulators hold the carry out of their low half in a register. ``signoff run signoff/autofocus.toml --only mutants`` on that RTL (the commit that adds the port register) caught 26 of 30 over all modules and 17 of 20 in control logic, so both bars are met. The draw follows the RTL's text, so it moved with these changes, and the bar is met by the new draw, not by a better test. The survivors are the same kinds as in the table above:
+
+====  ==========================================================  =====================================================
+No.   Mutation                                                    Same kind as
+====  ==========================================================  =====================================================
+6     clock of one vector-copy gate inverted                      survivor 6 above
+13    line buffer 1 read enable always on                         survivor 13 above
+20    sequencer command group register without reset              survivor 20 above
+25    scale step on every wait cycle                              survivor 21 above
+94    scratch write enable without reset                          survivor 91 above
+99    row-sample load in every mode                               survivor 96 above
+108   vector-copy enable in every mode at the diagonal            survivor 104 above
+====  ==========================================================  =====================================================
+
+The ``autofocus:mutants`` row is removed from signoff/pending.
