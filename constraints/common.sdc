@@ -25,11 +25,13 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # TRANSITION LIMIT
-# The macros' own 0.04 ns limit on address and mask pins is left out of the
-# flow's copy of their Liberty, because no cell in the kit meets it. The
-# timer takes no limit on single pins, so this design-wide one is what those
-# pins are held to, and it keeps every slew well inside the cells' tables.
-set_max_transition 0.75 [current_design]
+# The standard cells' own limit at the slow corner. The macros' 0.04 ns limit
+# on address and mask pins is left out of the flow's copy of their Liberty,
+# because no cell in the kit meets it, and their library default of 0.5 ns
+# holds every macro input. At 0.75 ns design-wide, repair after placement
+# inserted 10,077 buffers and resized 11,354 cells for slew alone (123,000
+# um2, 10 points of utilization), and the channels did not route.
+set_max_transition 1.5 [current_design]
 
 # IMAGE STREAM
 source /opt/signoff/sdc.tcl
