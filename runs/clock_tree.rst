@@ -73,3 +73,17 @@ With the reset tree of the place stage and with rebuffering left out of the tree
    cts: worst setup slack -2.698 ns, worst hold slack 0.043 ns
 
 The same run with rebuffering (and the reset tree) had ended at -11.579 ns, on chains of ``rebuffer`` cells spread by legalization, as at placement. The insertion delay is unchanged in kind, 4.50 to 6.29 ns at the slow corner against 3.5 ns.
+
+Tree on the timed placement
+===========================
+
+The same stock tree on the placement that meets timing (commit 26a1424, ``make cts``, 4 threads, 118 s) ends with setup and hold met in ``func`` at both corners, with placement parasitics:
+
+.. code-block:: text
+
+   cts_before_repair: worst setup slack -0.309 ns, worst hold slack -0.511 ns
+   cts: clk slow sinks 9930 insertion delay 3.610 to 5.564 ns, spread 1.954 ns
+   cts: ring_clk slow sinks 92 insertion delay 0.892 to 0.916 ns, spread 0.025 ns
+   cts: worst setup slack 0.177 ns, worst hold slack 0.036 ns
+
+The insertion delay is still over the 3.5 ns limit at every ``clk`` sink.

@@ -38,3 +38,20 @@ The lanes fill their L-shaped areas completely, and the CORDIC (9,560 cells, 16 
 A third route, of the tree of commit f44f792 (setup repair at placement, reset tree, ``config_ring`` fenced) with the lighter adjustments and 30 extra iterations, ran a first round of 30 iterations and 17 of a second in 40 minutes without finishing, and was stopped, so no overflow figure exists for that placement.
 
 Detailed routing was not started, because the global route still overflows.
+
+Route of the timed placement
+============================
+
+The placement that meets timing (commit 26a1424, 58.9% of the free area, 3,290 repair buffers instead of 8,988) was routed globally with the same lighter adjustments and 30 extra iterations (4 threads, 15 minutes):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            356848        271999           76.22%             4 /  2 / 17555
+   met2            353298        297915           84.32%             2 /  9 / 30135
+   met3            302748        171016           56.49%             6 /  1 / 3656
+   met4            192547         73870           38.36%             1 /  4 / 2713
+   Total          1205441        814800           67.59%            13 / 16 / 54059
+   [INFO GRT-0018] Total wirelength: 7876577 um
+
+The overflow fell only from 66,220 to 54,059, and the wire length hardly moved (7.88 m against 7.99 m), although the placement has 5,700 fewer buffers. The demand is the channels' wiring itself, two thirds of every track on average, with met1 and met2 carrying most of it. Only 281 nets cross row B, so the overflow over the macros is not traffic between the channels. It is channel wiring that spills sideways over the macro edges where the channel is full.

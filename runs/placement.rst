@@ -165,3 +165,40 @@ Two placement changes followed the path list:
 On the same synthesized netlist the place stage then gives WNS -2.401 ns and TNS -153.7 ns, against -2.120 ns and -104.2 ns without the two changes. The difference is placement noise on the lanes' paths: the worst group is again the combine add (-2.40 ns on ``product_im``, -2.06 ns on ``product_re``), followed by the image stream's ``img_tvalid`` to ``u_ingest.lines_left`` (-1.92 ns) and the column accumulators (-1.41 ns).
 
 A further RTL round split the combine stage's 33-bit add into two halves and the sequencer's four-lane sum into a carry-save reduction and an add, one more cycle each. The bench, coverage and mutants held (25 of 30, 17 of 20), but timed without wires the new half stages came out at 9.1 to 10.0 ns, no faster than the whole add. The 17-bit low half is mapped as a chain of ``maj3_1`` cells at about 0.9 ns each, although a lone 17-bit add synthesized with the same options becomes a Kogge-Stone tree ten gates deep, and ABC's target (5 or 7 ns) changed none of the figures. The split was not kept: the logic depth of these adds is set by the synthesis script (the ``-arith_tree`` full-adder chains), and that is the next thing to change. Synthesis without ``-arith_tree`` was tried on the split RTL and moved the groups by -0.5 to +1.4 ns without wires, no clear gain either.
+
+Placement timing met
+====================
+
+Four changes together brought the placed block to the timing goal (``make place``, 4 threads, commit 26a1424):
+
+* ABC's script keeps the prefix adders (runs/synthesis.rst). The lanes' adds had been carry chains of 20 gates.
+* The CORDIC runs without stalls behind an eight-word output queue, and its ``in_ready`` is a register. Before, the phase stream's back-pressure fanned out to the enables of all 949 CORDIC flops and then crossed the core to the sequencer's drain counter (-1.57 ns).
+* ``ingest`` registers the image stream at the port, and ``img_tready`` is a flop that looks one sample ahead. The port budget leaves 7.1 ns, and ``img_tvalid`` had run through the line and tile counters (-3.90 ns).
+* The transition limit in the constraints is the cells' own 1.5 ns at the slow corner instead of 0.75 ns. Most repair buffers were there for slew alone.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 3788 slew violations.
+   [INFO RSZ-0038] Inserted 3290 buffers in 3422 nets.
+   [INFO RSZ-0094] Found 40 endpoints with setup violations.
+   max displacement          276.3 u
+   place: worst setup slack 0.063 ns, total 0.000 ns
+
+==================================  ===========  ===========
+Figure                              f44f792      26a1424
+==================================  ===========  ===========
+synthesized cells                   60,804       60,386
+synthesized cell area               510,232 um2  537,697 um2
+core                                2512.06 x    2530.00 x
+                                    1675.52 um   1686.40 um
+repair buffers (slew and cap)       8,988        3,290
+placed cell area                    770,702 um2  703,530 um2
+of which buffers                    171,652 um2  86,910 um2
+placed utilization of free area     67.9%        58.9%
+WNS func, slow, ideal clocks        -2.401 ns    +0.063 ns
+TNS                                 -153.7 ns    0
+==================================  ===========  ===========
+
+The effect of the transition limit alone was measured by repair on one global placement (commit e06bd22's netlist): 10,077 buffers and 11,354 resized cells at 0.75 ns (835,767 um2 after repair, WNS -4.85 ns before setup repair), 3,276 buffers and 4,134 resized cells at 1.5 ns (712,422 um2, WNS -1.67 ns). The macros' inputs keep their own library default of 0.5 ns. The free area is the core less every macro and its halo (1,194,037 um2 on this outline).
+
+The clock is still ideal here. Hold and the clock tree's share of the margin are judged at the tree stage.

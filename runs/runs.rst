@@ -177,3 +177,43 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - 803,682
      - clock_tree.rst
+   * - ABC script keeping the prefix adders
+     - e06bd22
+     - placement
+     - -3.902
+     - -42.2
+     - \-
+     - \-
+     - \-
+     - 836,442
+     - synthesis.rst
+   * - port register, CORDIC queue, 1.5 ns transition limit
+     - 26a1424
+     - placement
+     - +0.063
+     - 0
+     - \-
+     - \-
+     - \-
+     - 703,530
+     - placement.rst
+   * - stock tree on the timed placement
+     - 26a1424
+     - clock tree
+     - +0.177
+     - 0
+     - +0.036
+     - \-
+     - \-
+     - 725,227
+     - clock_tree.rst
+   * - global route of the timed placement
+     - 26a1424
+     - global route, 30 extra iterations
+     - \-
+     - \-
+     - \-
+     - 54,059
+     - \-
+     - \-
+     - global_route.rst
