@@ -87,3 +87,33 @@ The same stock tree on the placement that meets timing (commit 26a1424, ``make c
    cts: worst setup slack 0.177 ns, worst hold slack 0.036 ns
 
 The insertion delay is still over the 3.5 ns limit at every ``clk`` sink.
+
+Trunk designed from the floorplan
+=================================
+
+``flow/autofocus/clock.tcl`` now lays the upper tree out from the macro positions and leaves only the leaf trees to the tree builder:
+
+* Nine stations: the port drives the junction of the bank1 to bank2 gap with channel 1 and, through a second driver, the same gap's junction with channel 2. Each junction drives the far stations of its channel, and the channel 2 junction the north strip through the gap between the bank3 macros.
+* The trunk is built of ``clkinv_16`` cells, one on each bare wire between stations. At the slow corner a ``clkinv_16`` takes about 0.45 ns into a millimetre of wire (0.36 pF), against 0.71 ns for a ``clkbuf_16``. A tap or gate driver below an odd number of inverters is an inverter too, so every leaf sees the clock in phase.
+* 40 taps, every 250 um along both channels, in the row gaps, the row C gaps and the north strip. Each tap's driver sits at its station and is locked while the leaf trees are built, because the tree builder otherwise moves a root to the middle of its sinks and the wire back onto the trunk. Every flop moves to its nearest tap.
+* Each clock gate hangs on its station's net. Gates with at most 16 flops within 100 um drive them directly, and the others get leaf trees (``-clk_nets``, ``clkbuf_8``, clusters of 30 within 100 um).
+* The 20 SRAM clock pins join the nearest leaf net, as before. ``ring_clk`` keeps the stock builder below its entry buffer.
+
+On the f44f792 placement the leaf trees could not be legalized in the read gap between the line buffers (DPL-0036 after setup repair), which was 78 to 98% full before any tree. On the placement of commit 26a1424 (58.9% of the free area) the stage runs through (4 threads, 118 s):
+
+.. code-block:: text
+
+   cts_tree: clk slow sinks 9930 insertion delay 1.780 to 4.109 ns, spread 2.329 ns
+   cts_before_repair: worst setup slack -0.438 ns, worst hold slack -0.473 ns
+   cts: worst setup slack 0.200 ns, worst hold slack 0.039 ns
+   insertion_delay: 10022 sinks, worst 4.108 ns at u_sequencer.arrival_re[57]$_DFF_P_/CLK, worst macro clock pin 3.762 ns, limit 3.50 ns (placement estimate)
+
+=========================  ================  ==================
+Tree on 26a1424            stock builder     designed trunk
+=========================  ================  ==================
+``clk`` insertion, slow    3.61 to 5.56 ns   1.76 to 4.11 ns
+sinks over 3.5 ns          9,930 (all)       870
+setup / hold after repair  +0.177 / +0.036   +0.200 / +0.039
+=========================  ================  ==================
+
+The sinks over the limit are the sequencer's ``arrival`` registers (254, behind one clock gate in the far west of channel 2), the column accumulators of the lanes nearest that corner (197), and ``ingest`` in the north-west corner (about 130), the sinks farthest from the ``clk`` pin. On the way to the worst sink the clock passes the port driver and riser (1.01 ns), the far-west station of channel 2 (1.72 ns), the clock gate (2.36 ns) and three levels of its leaf tree. The limit is not met yet.

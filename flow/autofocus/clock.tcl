@@ -1,13 +1,18 @@
 # TREE SETTINGS
 # clk enters at the mouth of the row A gap nearest the middle of the south
-# edge, where its entry buffer sits. The macros block the rows, so the tree's
-# upper levels land in the gaps and channels between the macro rows. A sink
-# cluster is about as wide as a channel.
+# edge. The macros block the rows, so the trunk above the leaf trees is laid
+# out here from the macro positions, in the gaps and channels between the
+# macro rows, and the tree builder makes only the leaf trees.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 60
-set clock_cluster_diameter 150
-set clock_ports {clk ring_clk}
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
+set clock_tap_inverter sky130_fd_sc_hd__clkinv_8
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8}
+set clock_cluster_size 30
+set clock_cluster_diameter 100
+set clock_tap_pitch 250.0 ;# um
+set clock_gate_direct_sinks 16
+set clock_gate_direct_span 100.0 ;# um, half perimeter
 set clock_macro_pins {clk0 clk1}
 
 # Clock nets above the leaves keep double spacing on the signal layers, to
@@ -50,12 +55,21 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The design itself has no clkinv cells, so every one is part of the trunk.
 proc is_tree_buffer {inst} {
-  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sky130_fd_sc_hd__clkbuf_* $master] || [string match sky130_fd_sc_hd__clkinv_* $master]}]
 }
 
-# Leaf nets of a clock: nets reached from the root through tree buffers
-# alone, never through a clock gate or an inverter, that drive a flop.
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "clock: [$inst getName] has no output"
+}
+
+# Leaf nets of a clock: nets reached from the root through tree buffers and
+# trunk inverters alone, never through a clock gate, that drive a flop.
 proc clock_leaf_drivers {root_net} {
   set drivers {}
   set pending [list $root_net]
@@ -68,7 +82,7 @@ proc clock_leaf_drivers {root_net} {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} { set driver $iterm; continue }
       if {[is_tree_buffer $inst]} {
-        set out [$inst findITerm X]
+        set out [output_iterm $inst]
         if {[$out getNet] ne "NULL"} { lappend pending [$out getNet] }
       } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
         set reaches_flop 1
@@ -106,14 +120,14 @@ proc attach_macro_clocks {detached} {
 # ENTRY BUFFERS
 # The tree builder puts its root buffer at the middle of the sinks, so the
 # port itself would drive the wire from the pin to the middle of the die
-# (about 1.5 ns at the slow corner). A clock buffer at each clock pin takes
-# that wire instead, and the tree is built below it.
-proc insert_entry_buffers {} {
-  global clock_ports clock_root_buffer
+# (about 1.5 ns at the slow corner). A clock buffer at the clock pin takes
+# that wire instead, and the tree is built below it. ring_clk is built so.
+proc insert_entry_buffers {ports} {
+  global clock_root_buffer
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $clock_root_buffer]
   set core [$block getCoreArea]
-  foreach port $clock_ports {
+  foreach port $ports {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     set pin [lindex [$bterm getBPins] 0]
@@ -173,14 +187,308 @@ proc clock_trunk_ndr {} {
   puts "clock: double-spacing rule on $count trunk nets"
 }
 
+# FLOORPLAN QUERIES
+# Corners of the macro of a floorplan role, in database units.
+proc macro_box {role} {
+  global macro_roles
+  foreach {name pattern orient} $macro_roles {
+    if {$name ne $role} continue
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  error "clock: no macro for $role"
+}
+
+proc middle {low high} {
+  return [expr {($low + $high) / 2}]
+}
+
+# TRUNK PLAN
+# Stations are the points where the trunk hands over to the taps: name,
+# parent station, x, y and band. A station's own buffer sits at its parent
+# and drives the wire to it, so every hop is a single strong buffer on a
+# bare wire. The port feeds the junctions of both channels on the trunk
+# x, and each junction feeds the far stations of its channel. Taps are the
+# roots of the leaf trees, in the channels, the row gaps, the row C gaps
+# and the north strip, and each tap's buffer sits at its nearest station.
+proc clock_plan {} {
+  global clock_tap_pitch
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_x0 [$core xMin]
+  set core_y0 [$core yMin]
+  set core_x1 [$core xMax]
+  set core_y1 [$core yMax]
+
+  lassign [macro_box bank0_real] bank0_x0 - bank0_x1 row_a_y1
+  lassign [macro_box bank1_real] bank1_x0 - bank1_x1 -
+  lassign [macro_box bank2_real] bank2_x0 - bank2_x1 -
+  lassign [macro_box bank0_imag] - row_b_y0 - row_b_y1
+  lassign [macro_box line0] line0_x0 line0_y0 line0_x1 line0_y1
+  lassign [macro_box line1] line1_x0 line1_y0 line1_x1 -
+  lassign [macro_box bank3_real] real3_x0 real3_y0 real3_x1 real3_y1
+  lassign [macro_box bank3_imag] imag3_x0 - - -
+  set row_c_y0 [tcl::mathfunc::min $line0_y0 $line1_y0 $real3_y0]
+
+  # Bands and gaps
+  set trunk_x [middle $bank1_x1 $bank2_x0]
+  set channel1_y [middle $row_a_y1 $row_b_y0]
+  set channel2_y [middle $row_b_y1 $row_c_y0]
+  set row_a_y [middle $core_y0 $row_a_y1]
+  set row_b_y [middle $row_b_y0 $row_b_y1]
+  set row_c_middle [middle $row_c_y0 $real3_y1]
+  set row_c_low [expr {$row_c_y0 + ($line0_y1 - $row_c_y0) / 4}]
+  set row_c_high [expr {$row_c_y0 + 3 * ($line0_y1 - $row_c_y0) / 4}]
+  set north_y [middle $real3_y1 $core_y1]
+  set west_x [middle $core_x0 $bank0_x0]
+  set gap01_x [middle $bank0_x1 $bank1_x0]
+  set east_x [middle $bank2_x1 $core_x1]
+  set strip_x [middle $core_x0 $line0_x0]
+  set read_x [middle $line0_x1 $line1_x0]
+  set line_gap_x [middle $line1_x1 $real3_x0]
+  set bank3_gap_x [middle $real3_x1 $imag3_x0]
+
+  # Stations
+  set stations {}
+  lappend stations [list entry port $trunk_x $channel1_y south]
+  lappend stations [list channel1_west entry $gap01_x $channel1_y south]
+  lappend stations [list channel1_far_west entry $west_x $channel1_y south]
+  lappend stations [list channel1_east entry $east_x $channel1_y south]
+  lappend stations [list riser port $trunk_x $channel2_y north]
+  lappend stations [list channel2_west riser $gap01_x $channel2_y north]
+  lappend stations [list channel2_far_west riser $read_x $channel2_y north]
+  lappend stations [list channel2_east riser $east_x $channel2_y north]
+  lappend stations [list north_strip riser $bank3_gap_x $north_y north]
+
+  # Channel taps
+  set taps {}
+  set count [expr {max(1, round(double($core_x1 - $core_x0) / ($clock_tap_pitch * $unit)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$core_x0 + int(($index + 0.5) * ($core_x1 - $core_x0) / $count)}]
+    lappend taps [list channel1_$index $x $channel1_y south]
+    lappend taps [list channel2_$index $x $channel2_y north]
+  }
+
+  # Gap and strip taps
+  foreach {name x} [list west $west_x gap01 $gap01_x trunk $trunk_x east $east_x] {
+    lappend taps [list row_a_$name $x $row_a_y south]
+    lappend taps [list row_b_$name $x $row_b_y south]
+  }
+  foreach {name x} [list strip $strip_x read $read_x] {
+    lappend taps [list row_c_${name}_low $x $row_c_low north]
+    lappend taps [list row_c_${name}_high $x $row_c_high north]
+  }
+  lappend taps [list row_c_line_gap $line_gap_x $row_c_middle north]
+  lappend taps [list row_c_bank3_gap $bank3_gap_x $row_c_middle north]
+  set count [expr {max(1, round(double($core_x1 - $real3_x0) / ($clock_tap_pitch * $unit)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$real3_x0 + int(($index + 0.5) * ($core_x1 - $real3_x0) / $count)}]
+    lappend taps [list north_$index $x $north_y north]
+  }
+  return [list $stations $taps]
+}
+
+proc place_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inst [odb::dbInst_create $block $master $name]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc nearest {items x y} {
+  set best ""
+  set best_distance 0
+  foreach item $items {
+    lassign $item name item_x item_y
+    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Drivers that share a station are set 20 um apart along the row, so that
+# legalization does not have to push them out of one spot.
+proc add_driver {port name master input x y} {
+  global driver_slots
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict incr driver_slots "$x $y"
+  set slot [dict get $driver_slots "$x $y"]
+  set x [expr {$x + ($slot % 2 ? 1 : -1) * ($slot / 2) * 20 * $unit}]
+  set net [odb::dbNet_create $block ${port}_$name]
+  $net setSigType CLOCK
+  set inst [place_buffer ${port}_${name}_driver [[ord::get_db] findMaster $master] $x $y]
+  [$inst findITerm A] connect $input
+  [output_iterm $inst] connect $net
+  return $net
+}
+
+# A gate drives a few flops close to it directly. The tree builder would
+# give them a root and leaf buffers of their own, in gaps that are full.
+proc small_gated_net {net} {
+  global clock_gate_direct_sinks clock_gate_direct_span
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0 || [llength $xs] > $clock_gate_direct_sinks} { return 0 }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span <= $clock_gate_direct_span * $unit}]
+}
+
+# TRUNK AND TAPS
+# The trunk is built of inverters, which at the slow corner take about
+# 0.45 ns on a millimetre of wire against 0.7 ns for a buffer of the same
+# size. A tap or gate driver below an odd number of them is an inverter as
+# well, so that every leaf tree sees the clock in its own phase.
+#
+# Every flop of the port's net moves to its nearest tap, and every clock
+# gate to the station of that tap, where it takes the place of a tap driver
+# so that its branch is as short as a flop's. Returns the tap nets and the
+# gated nets that the tree builder gives leaf trees.
+proc build_clock_trunk {port} {
+  global clock_trunk_buffer clock_trunk_inverter clock_tap_inverter driver_slots clock_locked
+  set driver_slots [dict create]
+  set clock_locked {}
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [middle [$pin_box xMin] [$pin_box xMax]]
+  set pin_y [middle [$pin_box yMin] [$pin_box yMax]]
+  lassign [clock_plan] stations taps
+
+  # Nearest tap and station
+  set flops [dict create]
+  set gates [dict create]
+  set tap_station [dict create]
+  foreach tap $taps {
+    lassign $tap name x y band
+    set candidates [lmap station [lsearch -all -inline -index 4 $stations $band] { lreplace $station 1 1 }]
+    dict set tap_station $name [lindex [nearest $candidates $x $y] 0]
+  }
+  foreach iterm [$port_net getITerms] {
+    lassign [iterm_center $iterm] sink_x sink_y
+    set tap [lindex [nearest $taps $sink_x $sink_y] 0]
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      dict lappend gates [dict get $tap_station $tap] $iterm
+    } else {
+      dict lappend flops $tap $iterm
+    }
+  }
+
+  # Stations in use
+  set used [dict create]
+  foreach tap [dict keys $flops] {
+    dict set used [dict get $tap_station $tap] 1
+  }
+  foreach station [dict keys $gates] {
+    dict set used $station 1
+  }
+  foreach station [lreverse $stations] {
+    lassign $station name parent
+    if {[dict exists $used $name] && $parent ne "port"} { dict set used $parent 1 }
+  }
+
+  # Trunk
+  set nets [dict create port $port_net]
+  set places [dict create port [list $pin_x $pin_y]]
+  set inversions [dict create port 0]
+  set trunk 0
+  foreach station $stations {
+    lassign $station name parent x y
+    dict set places $name [list $x $y]
+    if {![dict exists $used $name]} continue
+    lassign [dict get $places $parent] parent_x parent_y
+    dict set nets $name [add_driver $port $name $clock_trunk_inverter [dict get $nets $parent] $parent_x $parent_y]
+    dict set inversions $name [expr {[dict get $inversions $parent] + 1}]
+    incr trunk
+  }
+
+  # Taps
+  # A tap's driver sits at its station and drives the wire to the middle of
+  # its flops, where the tree builder puts the root of the leaf tree. The
+  # tree builder moves the driver of every net it builds to the middle of
+  # the sinks, which would put that wire back on the trunk, so the drivers
+  # are locked until the leaf trees are built.
+  set leaf_nets {}
+  foreach tap $taps {
+    set name [lindex $tap 0]
+    if {![dict exists $flops $name]} continue
+    set station [dict get $tap_station $name]
+    set master [expr {[dict get $inversions $station] % 2 ? $clock_tap_inverter : $clock_trunk_buffer}]
+    lassign [dict get $places $station] x y
+    set net [add_driver $port tap_$name $master [dict get $nets $station] $x $y]
+    set driver [[$net getFirstOutput] getInst]
+    $driver setPlacementStatus LOCKED
+    lappend clock_locked $driver
+    foreach iterm [dict get $flops $name] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend leaf_nets $net
+  }
+  set tap_count [llength $leaf_nets]
+
+  # Clock gates
+  # Where the station's clock is in phase, the gates hang on the station's
+  # net itself, and otherwise on a driver of their own beside the parent.
+  set gate_count 0
+  dict for {station iterms} $gates {
+    if {[dict get $inversions $station] % 2 == 0} {
+      set net [dict get $nets $station]
+    } else {
+      set parent [lindex [lsearch -inline -index 0 $stations $station] 1]
+      set master [expr {[dict get $inversions $parent] % 2 ? $clock_tap_inverter : $clock_trunk_buffer}]
+      lassign [dict get $places $parent] x y
+      set net [add_driver $port ${station}_gates $master [dict get $nets $parent] $x $y]
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+      set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+      if {![small_gated_net $gated_net]} { lappend leaf_nets $gated_net }
+      incr gate_count
+    }
+  }
+  puts [format "clock: %s trunk of %d stations, %d taps, %d clock gates on %d nets" $port \
+    $trunk $tap_count $gate_count [dict size $gates]]
+  return $leaf_nets
+}
+
 # BUILD
+# The tree builder makes only the leaf trees, below the taps, the clock gates
+# and the ring_clk entry buffer. Given the entry net instead, it buffers the
+# trunk again by its own rules.
 proc build_clock_tree {} {
-  global clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter
+  global clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter clock_locked
   set detached [detach_macro_clocks]
-  insert_entry_buffers
+  insert_entry_buffers ring_clk
+  set leaf_nets [build_clock_trunk clk]
+  lappend leaf_nets [[ord::get_db_block] findNet ring_clk_entry]
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -clk_nets [join [lmap net $leaf_nets { $net getName }]] \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+  foreach inst $clock_locked {
+    $inst setPlacementStatus PLACED
+  }
   attach_macro_clocks $detached
 }
