@@ -93,7 +93,7 @@ Trunk designed from the floorplan
 
 ``flow/autofocus/clock.tcl`` now lays the upper tree out from the macro positions and leaves only the leaf trees to the tree builder:
 
-* Nine stations: the port drives the junction of the bank1 to bank2 gap with channel 1 and, through a second driver, the same gap's junction with channel 2. Each junction drives the far stations of its channel, and the channel 2 junction the north strip through the gap between the bank3 macros.
+* Stations: the port drives the junction of the bank1 to bank2 gap with channel 1 and, through a second driver, the same gap's junction with channel 2. Each junction drives the far stations of its channel, and the channel 2 junction the north strip through the gap between the bank3 macros.
 * The trunk is built of ``clkinv_16`` cells, one on each bare wire between stations. At the slow corner a ``clkinv_16`` takes about 0.45 ns into a millimetre of wire (0.36 pF), against 0.71 ns for a ``clkbuf_16``. A tap or gate driver below an odd number of inverters is an inverter too, so every leaf sees the clock in phase.
 * 40 taps, every 250 um along both channels, in the row gaps, the row C gaps and the north strip. Each tap's driver sits at its station and is locked while the leaf trees are built, because the tree builder otherwise moves a root to the middle of its sinks and the wire back onto the trunk. Every flop moves to its nearest tap.
 * Each clock gate hangs on its station's net. Gates with at most 16 flops within 100 um drive them directly, and the others get leaf trees (``-clk_nets``, ``clkbuf_8``, clusters of 30 within 100 um).
@@ -117,3 +117,41 @@ setup / hold after repair  +0.177 / +0.036   +0.200 / +0.039
 =========================  ================  ==================
 
 The sinks over the limit are the sequencer's ``arrival`` registers (254, behind one clock gate in the far west of channel 2), the column accumulators of the lanes nearest that corner (197), and ``ingest`` in the north-west corner (about 130), the sinks farthest from the ``clk`` pin. On the way to the worst sink the clock passes the port driver and riser (1.01 ns), the far-west station of channel 2 (1.72 ns), the clock gate (2.36 ns) and three levels of its leaf tree. The limit is not met yet.
+
+Leaf buffers, gate copies and a row C station
+=============================================
+
+Three changes took the designed tree under the limit (each judged right after the tree is built, on the same placement, commit 26a1424's netlist):
+
+* Below each tap the tree builder had made three levels of its own, a root buffer, a branch level and the leaves. The clock file now groups each tap's flops by halving their box until a group holds at most 32, and gives each group one ``clkbuf_16`` at its centre, driven from the tap (``build_fanout_tree`` of ``flow/fanout.tcl``). The tree builder makes only the ``ring_clk`` tree.
+* A clock gate with more than 32 flops is copied, and each copy takes a group of its flops and sits at the group's centre, with the same enable and test enable. This splits the sequencer's ``arrival`` gate (256 flops) into eight and each lane's result gate (64) into two, 11 copies in all, and every gate then drives its flops directly.
+* The taps of row C's west strip and read gap had hung on the far-west station of channel 2, which drove 23 loads (0.74 pF, 0.83 ns). They now have a station of their own at the read gap's mouth, fed from the channel 2 junction.
+
+=============================================  =========  =========  ==========
+Tree, slow corner, before repair               max (ns)   over 3.5   buffers
+=============================================  =========  =========  ==========
+designed trunk, leaf trees by the tree builder  4.109      870        -
+clkbuf_16 leaves of at most 32 flops            4.141      933        -
+gate copies of at most 32 flops                 3.863      804        -
+both, ``clkbuf_8`` leaves                       3.568      22         -
+both, ``clkbuf_16`` leaves                      3.498      0          -
+and the row C station                           3.264      0          -
+=============================================  =========  =========  ==========
+
+Two other changes made it worse and were dropped: a separate driver for each station's gates (3.681 ns, the gates' branch gained a hop) and feeding the far-west station straight from the port (3.546 ns, the port's load slowed every branch). Clusters of 50 within 150 um and a tap pitch of 180 um under the tree builder's leaves changed nothing (4.140 and 4.141 ns).
+
+The full stage (``make cts``, 4 threads, 116 s) on the placement of commit 26a1424:
+
+.. code-block:: text
+
+   clock: 11 clock gate copies
+   clock: clk trunk of 10 stations, 40 taps, 84 clock gates on 7 nets
+   cts_tree: clk slow sinks 9930 insertion delay 1.287 to 3.264 ns, spread 1.977 ns
+   cts_before_repair: worst setup slack -0.460 ns, worst hold slack -0.482 ns
+   [INFO RSZ-0032] Inserted 205 hold buffers.
+   cts: clk slow sinks 9930 insertion delay 1.275 to 3.266 ns, spread 1.991 ns
+   cts: worst setup slack 0.324 ns, worst hold slack 0.041 ns
+   insertion_delay: 10022 sinks, worst 3.266 ns at u_normalize.norm[0]$_DFFE_PN0P_/CLK, worst macro clock pin 3.263 ns, limit 3.50 ns (placement estimate)
+   insertion_delay: PASS
+
+The insertion delay meets the limit on the placement estimate with 0.23 ns to spare. It has not been measured on extracted parasitics, because no routed database exists yet, so the own check on the final database has not run.

@@ -1,13 +1,20 @@
+source [file join $flow_dir fanout.tcl]
+
 # TREE SETTINGS
 # clk enters at the mouth of the row A gap nearest the middle of the south
-# edge. The macros block the rows, so the trunk above the leaf trees is laid
-# out here from the macro positions, in the gaps and channels between the
-# macro rows, and the tree builder makes only the leaf trees.
+# edge. The macros block the rows, so the whole clk tree is laid out here
+# from the macro positions: a trunk of inverters in the gaps and channels,
+# taps along them, and one level of leaf buffers below each tap, each leaf
+# clocking at most clock_leaf_size flops. The tree builder makes only the
+# ring_clk tree.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_tap_inverter sky130_fd_sc_hd__clkinv_8
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8}
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_size 32
+set clock_gate_sinks 32
 set clock_cluster_size 30
 set clock_cluster_diameter 100
 set clock_tap_pitch 250.0 ;# um
@@ -262,6 +269,7 @@ proc clock_plan {} {
   lappend stations [list riser port $trunk_x $channel2_y north]
   lappend stations [list channel2_west riser $gap01_x $channel2_y north]
   lappend stations [list channel2_far_west riser $read_x $channel2_y north]
+  lappend stations [list row_c_west riser $read_x $row_c_y0 north]
   lappend stations [list channel2_east riser $east_x $channel2_y north]
   lappend stations [list north_strip riser $bank3_gap_x $north_y north]
 
@@ -472,18 +480,75 @@ proc build_clock_trunk {port} {
   return $leaf_nets
 }
 
+# CLOCK GATE COPIES
+# A gate that clocks more than clock_gate_sinks flops is copied, and the
+# copies share its enable and test enable. Each copy takes a group of flops
+# found by halving their box, and sits at the group's centre, so that it
+# drives its flops directly.
+proc split_clock_gates {max_sinks} {
+  set block [ord::get_db_block]
+  set clones 0
+  foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL"} continue
+    set net [$gclk getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend points [list $iterm $x $y]
+    }
+    if {[llength $points] <= $max_sinks} continue
+    set master [$inst getMaster]
+    set number 0
+    foreach group [split_by_location $points $max_sinks] {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+      }
+      set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+      if {$number == 0} {
+        $inst setLocation $x $y
+      } else {
+        set clone [odb::dbInst_create $block $master [$inst getName]_$number]
+        foreach pin {CLK GATE SCE} {
+          [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set clone_net [odb::dbNet_create $block [$net getName]_$number]
+        [$clone findITerm GCLK] connect $clone_net
+        foreach point $group {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $clone_net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr clones
+      }
+      incr number
+    }
+  }
+  puts "clock: $clones clock gate copies"
+}
+
 # BUILD
-# The tree builder makes only the leaf trees, below the taps, the clock gates
-# and the ring_clk entry buffer. Given the entry net instead, it buffers the
-# trunk again by its own rules.
+# The trunk, taps and leaf buffers are laid out here. The tree builder makes
+# only the ring_clk tree below its entry buffer.
 proc build_clock_tree {} {
   global clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter clock_locked
+  global clock_leaf_buffer clock_leaf_size clock_gate_sinks
   set detached [detach_macro_clocks]
+  split_clock_gates $clock_gate_sinks
   insert_entry_buffers ring_clk
-  set leaf_nets [build_clock_trunk clk]
-  lappend leaf_nets [[ord::get_db_block] findNet ring_clk_entry]
+  foreach net [build_clock_trunk clk] {
+    build_fanout_tree [$net getName] $clock_leaf_size $clock_leaf_buffer
+  }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -clk_nets [join [lmap net $leaf_nets { $net getName }]] \
+    -clk_nets ring_clk_entry \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none -dont_use_dummy_load -repair_clock_nets
