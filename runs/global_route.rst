@@ -55,3 +55,38 @@ The placement that meets timing (commit 26a1424, 58.9% of the free area, 3,290 r
    [INFO GRT-0018] Total wirelength: 7876577 um
 
 The overflow fell only from 66,220 to 54,059, and the wire length hardly moved (7.88 m against 7.99 m), although the placement has 5,700 fewer buffers. The demand is the channels' wiring itself, two thirds of every track on average, with met1 and met2 carrying most of it. Only 281 nets cross row B, so the overflow over the macros is not traffic between the channels. It is channel wiring that spills sideways over the macro edges where the channel is full.
+
+With the write registers held at the port-0 corners (runs/placement.rst), the same route of the legalized placement gives:
+
+.. code-block:: text
+
+   met1            356682        274631           77.00%             4 /  1 / 15421
+   met2            353298        294508           83.36%             1 /  6 / 26418
+   met3            302748        169955           56.14%             5 /  2 / 2471
+   met4            192547         76913           39.95%             1 /  4 / 2274
+   Total          1205275        816007           67.70%            11 / 13 / 46584
+
+The demand is the same (67.7% of every track), and the overflow falls by 14% because fewer nets have only a route over a macro. The map still shows such routes over every macro, and three hot spots that follow the floorplan itself:
+
+* ``line1`` writes on its east edge, while ``ingest``, which drives both line buffers, sits in the west strip beside ``line0``, so the write data of ``line1`` crosses both line buffers.
+* Lanes 0 and 1 do not fit in channel 1 and their gaps, and spill into channel 2 above their imaginary banks, so their own nets cross row B.
+* The mouths where the gaps of rows A and B meet the channels.
+
+A study of global placement and route settings on the placement of commit f44f792, each judged at global route, found no setting that frees enough tracks (runs were on 4 threads with 15 extra iterations, ``clk`` and ``ring_clk`` left out):
+
+===================================================================  ========
+Change, legalized placement without repair unless stated             Overflow
+===================================================================  ========
+none                                                                 42,681
+adjustments 0 on every layer                                         9,638
+the flow's adjustments (0.45, 0.35, 0.10, 0.10)                      67,437
+gap mouths thinned by fixed spacer cells during global placement     38,902
+same, after the full place stage                                     55,438
+routability-driven global placement                                  47,727
+write registers held at the channel end of each gap                  68,101
+the router's CUGR mode                                               worse, routed ``clk`` too
+===================================================================  ========
+
+Even with no layer adjustment at all the legalized placement overflows by 9,638, of which 7,735 lie over macros. The channels do not hold the wiring of this netlist, so the route needs either more channel area or less wire. Repair at a second seed moved the figures by about 5%, so smaller differences are noise.
+
+The clock tree's trunk nets carry a double-spacing rule. With congestion the router removes the rule from the nets one at a time (GRT-0273) and starts its extra iterations again each time, which is why the first routes of a tree did not finish.

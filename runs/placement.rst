@@ -202,3 +202,28 @@ TNS                                 -153.7 ns    0
 The effect of the transition limit alone was measured by repair on one global placement (commit e06bd22's netlist): 10,077 buffers and 11,354 resized cells at 0.75 ns (835,767 um2 after repair, WNS -4.85 ns before setup repair), 3,276 buffers and 4,134 resized cells at 1.5 ns (712,422 um2, WNS -1.67 ns). The macros' inputs keep their own library default of 0.5 ns. The free area is the core less every macro and its halo (1,194,037 um2 on this outline).
 
 The clock is still ideal here. Hold and the clock tree's share of the margin are judged at the tree stage.
+
+Write registers at the port-0 corners
+=====================================
+
+The global route of the timed placement (runs/global_route.rst) took many write data nets straight over the macros. Each lane's ``write_real_data`` registers sat in channel 1, on the far side of the real bank from its data pins, which run along the bank's south edge. The global placement stage now holds each bank's 32 write data registers in a 60 um band beside its port-0 corner (an inclusive region, removed after global placement), as the plan places them: in the gap west of the bank at the bottom of row A for the real banks, at the top of row B for the imaginary banks, and in the north strip for bank 3.
+
+.. code-block:: text
+
+   global: 32 cells of write_real_1 held at (793, 11) to (893, 100)
+   global: 32 cells of write_imag_1 held at (793, 983) to (893, 1043)
+   place: worst setup slack -0.180 ns, total -0.180 ns
+   cts: clk slow sinks 9930 insertion delay 1.454 to 3.214 ns, spread 1.760 ns
+   cts: worst setup slack 0.269 ns, worst hold slack 0.034 ns
+
+==================================  ===============  ===============
+Figure                              Registers free   Held at corners
+==================================  ===============  ===============
+placed WNS, ideal clocks            +0.063 ns        -0.180 ns
+placed cell area                    703,530 um2      703,024 um2
+after the tree, setup / hold        +0.324 / +0.041  +0.269 / +0.034
+insertion delay, slow               1.28 to 3.27 ns  1.45 to 3.21 ns
+global route overflow (30 extra)    54,059           46,584
+==================================  ===============  ===============
+
+The placed slack stays inside the goal of -0.625 ns, and the tree stage ends with setup met. The overflow figure with the registers held was measured on the same netlist from a copy of the stage script (commit 8cb8476's netlist, ``2_place`` without a tree), the same way as the figure without.

@@ -217,3 +217,43 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - global_route.rst
+   * - designed clock tree with leaf buffers
+     - 8cb8476
+     - clock tree
+     - +0.324
+     - 0
+     - +0.041
+     - \-
+     - \-
+     - 716,201
+     - clock_tree.rst
+   * - write registers at the port-0 corners, placement
+     - working tree after 8cb8476
+     - placement
+     - -0.180
+     - -0.2
+     - \-
+     - \-
+     - \-
+     - 703,024
+     - placement.rst
+   * - same, clock tree
+     - working tree after 8cb8476
+     - clock tree
+     - +0.269
+     - 0
+     - +0.034
+     - \-
+     - \-
+     - 715,563
+     - placement.rst
+   * - same, global route without a tree
+     - working tree after 8cb8476
+     - global route, 30 extra iterations
+     - \-
+     - \-
+     - \-
+     - 46,584
+     - \-
+     - \-
+     - global_route.rst

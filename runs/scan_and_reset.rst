@@ -117,6 +117,22 @@ run time, one core                                      9 to 36 s            18 
 
 Bad inputs: with ``RESET_B`` of the ``phase_tvalid`` register tied high in a copy of the synthesized netlist, the bench reports ``phase_tvalid not low in core reset`` from 510.1 ns (phase_tvalid X) until the next ``clk`` edge loads a 0, and exits with 1. With ``RESET_B`` of the ``ring_dout`` register tied high in a copy of the stitched netlist, it reports ``ring_dout not low in ring reset`` at 44 samples, until the next falling ``ring_clk`` edge loads a 0, and exits with 1.
 
+On the clock tree
+=================
+
+Both scripts were run again on the clock tree database of the write-register placement (``3_cts.odb``, the working tree of this record's commit: RTL of commit e867396, the designed tree with its leaf buffers and 11 clock gate copies). The scan trace follows the chains through the tree's leaf buffers and the copied gates, which share the original gate's test enable.
+
+.. code-block:: text
+
+   chain 0: 1415 flops, 5795 strobes compared, 0 mismatches, 0 unknown, pass
+   chain 6: 1416 flops, 5793 strobes compared, 0 mismatches, 0 unknown, pass
+   chain 7: 92 flops, 8442 strobes compared, 0 mismatches, 0 unknown, pass
+   10002 scan flops, 10002 on chains
+   scan_shift: 342 s
+   scan_shift: PASS
+
+``scripts/reset_sim`` passed on the synthesized netlist (9 s) and on the same clock tree database (13 s).
+
 Not checked
 ===========
 

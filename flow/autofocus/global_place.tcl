@@ -123,12 +123,61 @@ foreach inst [$block getInsts] {
 }
 puts "global: $ring_cells config_ring cells fenced under the ring pins"
 
+# WRITE REGISTERS
+# Each bank's write data registers are held beside its port-0 corner, at the
+# end of the edge that carries the data pins. Left free, they sat in the
+# channel on the far side of the macro, and the global route took their
+# nets straight over it (54,059 overflow against 46,584 with them held).
+# The regions are inclusive and are removed after global placement.
+proc hold_registers {name pattern x0 y0 x1 y1} {
+  global block held_groups
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} { error "global: no cells for $name" }
+  lappend held_groups [list $group $region]
+  puts [format "global: %d cells of %s held at (%.0f, %.0f) to (%.0f, %.0f)" $count $name \
+    [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
+}
+
+set held_groups {}
+set hold_height 60000
+set west_edge $core_x0
+foreach lane {0 1 2} {
+  lassign [macro_box bank${lane}_real] real_x0 real_y0 real_x1 real_y1
+  lassign [macro_box bank${lane}_imag] imag_x0 imag_y0 imag_x1 imag_y1
+  set lane_prefix [format $lane_pattern $lane]
+  hold_registers write_real_$lane ${lane_prefix}write_real_data $west_edge $core_y0 $real_x0 [expr {$real_y0 + $hold_height}]
+  hold_registers write_imag_$lane ${lane_prefix}write_imag_data $west_edge [expr {$imag_y1 - $hold_height}] $imag_x0 $imag_y1
+  set west_edge $real_x1
+}
+
+# Bank 3 is mirrored in row C, so its port-0 corners face the north strip.
+lassign [macro_box bank3_real] real_x0 real_y0 real_x1 real_y1
+lassign [macro_box bank3_imag] imag_x0 imag_y0 imag_x1 imag_y1
+set lane_prefix [format $lane_pattern 3]
+hold_registers write_real_3 ${lane_prefix}write_real_data [expr {$real_x0 - 60000}] $real_y1 [expr {$real_x0 + 100000}] $core_y1
+hold_registers write_imag_3 ${lane_prefix}write_imag_data [expr {$imag_x0 - 50000}] $imag_y1 [expr {$imag_x0 + 100000}] $core_y1
+
 # GLOBAL PLACEMENT
 # One site of padding on each side leaves room for repair buffers.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
 odb::dbGroup_destroy $ring_group
 odb::dbRegion_destroy $ring_region
+foreach held $held_groups {
+  lassign $held group region
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # A placement that diverged leaves cells piled on the macros, and repair and
 # legalization then take hours, so such a run stops here.

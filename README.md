@@ -4,28 +4,28 @@
 
 ![placement](runs/placement.png)
 
-The picture is the legalized placement of commit f44f792 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png.
+The picture is the legalized placement of commit 26a1424 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png.
 
-**Status: not signed off.** The RTL, testbench, model and the flow through placement and the clock tree are in place and run (`make cts`, commit f44f792). The global route still overflows, so no detailed route, GDS, extracted timing, power, IR or deck figure exists yet, and `make signoff` has not been run end to end. Every open item is listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL, testbench, model and the flow through placement and the clock tree are in place and run. Placement and the clock tree meet timing in `func` at the slow corner, and the designed clock tree meets the insertion limit on placement parasitics. The global route still overflows (runs/global_route.rst), so no detailed route, GDS, extracted timing, power, IR or deck figure exists, and `make signoff` has not been run end to end. Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff `--only lock,design,bench` (890e013) |
-| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | bench workload (890e013) |
-| testbench on RTL | 12 runs pass | 12 of 12 pass | signoff `bench` (890e013; CI on aa19ab6) |
-| coverage of lines and branches | 90% | 99.6% of lines, 99.3% of branches | signoff `coverage` (890e013; CI on aa19ab6) |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 (open) | signoff `mutants` (CI on aa19ab6), runs/mutants.rst |
-| cells | about 38,000 (estimate) | 60,804 cells (signoff `size`), 510,232 um2 at four lanes | synthesis (890e013) |
-| starting utilization | 45% | 44.90% | floorplan, build/autofocus/outline.txt (890e013) |
-| outline | 1.5 wide to 1 tall | core 2512.06 x 1675.52 um | floorplan (890e013), doc/floorplan.rst |
-| supply grid | every macro on vccd1 and vssd1 | both nets connected at every macro (check_power_grid) | floorplan and place (4b37f5a and later) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS -2.401 ns (ideal clocks); after the tree -2.698 ns, hold +0.043 ns (open) | place and cts, runs/placement.rst, runs/clock_tree.rst (f44f792) |
-| clock insertion delay | at most 3.5 ns | 4.50 to 6.29 ns at the slow corner (open) | cts, runs/clock_tree.rst (f44f792) |
-| global route | no overflow | 66,220 after 30 extra iterations (open) | runs/global_route.rst (890e013) |
-| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass (9,808 flops) | `scripts/scan_shift` on the stitched global placement (f44f792), runs/scan_and_reset.rst |
-| no control output unknown after reset | four-state simulation | passes | `scripts/reset_sim` on the synthesized netlist (f44f792), runs/scan_and_reset.rst |
+| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff `--only lock,design,bench` (e867396; CI on 8cb8476) |
+| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | bench workload (e867396) |
+| testbench on RTL | 12 runs pass | 12 of 12 pass | signoff `bench` (CI on 8cb8476) |
+| coverage of lines and branches | 90% | passes | signoff `coverage` (CI on 8cb8476) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (a new draw after RTL changes, runs/mutants.rst) | signoff `mutants` (e867396; CI on 8cb8476) |
+| cells | about 38,000 (estimate) | 60,386 cells, 537,697 um2 at four lanes | synthesis (26a1424) |
+| starting utilization | 45% | 45.03% | floorplan, build/autofocus/outline.txt (26a1424) |
+| outline | 1.5 wide to 1 tall | core 2530.00 x 1686.40 um | floorplan (26a1424), doc/floorplan.rst |
+| supply grid | every macro on vccd1 and vssd1 | both nets connected at every macro (check_power_grid) | floorplan and place (every run since 4b37f5a) |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS +0.063 ns (ideal clocks); after the tree +0.324 ns setup, +0.041 ns hold | place and cts, runs/placement.rst, runs/clock_tree.rst (26a1424, 8cb8476) |
+| clock insertion delay | at most 3.5 ns | 1.28 to 3.27 ns at the slow corner on placement parasitics; not yet on extracted parasitics (open) | cts and `scripts/insertion_delay.tcl`, runs/clock_tree.rst (8cb8476) |
+| global route | no overflow | 46,584 after 30 extra iterations (open) | runs/global_route.rst |
+| scan shift through every chain | full scan, 8 chains | see runs/scan_and_reset.rst | `scripts/scan_shift` |
+| no control output unknown after reset | four-state simulation | see runs/scan_and_reset.rst | `scripts/reset_sim` |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
