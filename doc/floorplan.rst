@@ -117,7 +117,7 @@ The supplies are ``vccd1`` and ``vssd1``, the names of the macros' own supply pi
 Clock plan
 ==========
 
-``clk`` enters at the gap mouth described above and runs north through the gap into channel 1, which holds lanes 0 to 2 and the capture flops of rows A and B. The tree reaches row C through the gaps of row B. Its sinks include the 20 macro clock pins, which are balanced with the flops, and the insertion delay must stay at or below 3.5 ns at every sink at the slow corner. ``ring_clk`` enters on the north edge near the east end, above ``config_ring`` in the north-east corner, and drives that unit alone.
+``clk`` enters at the gap mouth described above. The tree is laid out from the macro positions: a trunk of inverters runs north up the bank1 to bank2 gap to channels 1 and 2, and out along both channels, to the east strip, to the north strip through the gap between the bank3 macros and to the mouth of the read gap. Taps every 250 um along these routes feed one level of leaf buffers. Its sinks include the 20 macro clock pins, which are balanced with the flops, and the insertion delay must stay at or below 3.5 ns at every sink at the slow corner. The farthest sinks are those of ``ingest`` and ``normalize`` in the north-west corner, about 3 mm from the pin. ``ring_clk`` enters on the north edge near the east end, above ``config_ring`` in the north-east corner, and drives that unit alone.
 
 Placement
 =========
@@ -135,6 +135,8 @@ lane 3                                                     channel 2 east of ``l
 ``config_ring``                                            fenced in the last 300 um of the north strip, under the ring pins
 every other cell                                           channel 2 west of the bank3 pair
 =========================================================  =============================================================================================
+
+Each bank's 32 write data registers are held during global placement in a 60 um band beside its port-0 corner: in the gap west of the bank at the bottom of row A for the real banks and at the top of row B for the imaginary banks, and in the north strip for bank 3. Left free, they sat in the channel on the far side of the macro from their data pins.
 
 The synthesis keeps each instance a module of its own until mapping is done, so that every cell carries its unit's name and no register is shared between lanes. Fences were tried and dropped. The placer takes a region's bounding box as the fence and ignores the macros inside it, so a lane's L-shaped area cannot be expressed, and with single rectangles the channels alone are too small for a lane (about 146,000 um2 of padded cells against 128,000 um2 of channel). The target density is 0.60 with one site of padding on each side of every cell, which the placer raises to 0.72, the utilization of the free area.
 

@@ -62,6 +62,8 @@ Stages
 
 The databases sit in ``build/autofocus/``, and each stage also writes its netlist and reports (``<stage>.corners.rpt``, ``<stage>.clock.rpt``, ``<stage>.timing.rpt``) beside them. ``flow/common.tcl`` loads a stage (database, both corners, layer RC table, functional SDC) and saves it, and ``flow/stages.tcl`` holds what the stages after placement share: tree and slack reports, extraction and GDS streaming.
 
+Synthesis maps at the slow corner with ABC's own script in ``flow/synth.tcl`` (``&st; &dch -f; &nf -p`` for a 4 ns target, then buffering and sizing). ABC's stock script first rewrites for area, which folds the Kogge-Stone adders back into carry chains whatever delay target it is given (runs/synthesis.rst).
+
 Timing runs at two corners in one session, which every repair sees:
 
 ======  ================  =========================  ================
@@ -91,7 +93,7 @@ List       Not used                               Stages
 ``hold``   clock                                  hold repair
 =========  =====================================  =======================
 
-The SRAM views are run-time copies. Their Liberty loses the 0.04 ns transition limit on address and mask pins, which no cell in the kit meets, and the SDC's limit holds those pins instead. Their LEF gains an antenna gate area on every input, so that antenna repair protects the SRAM gates.
+The SRAM views are run-time copies. Their Liberty loses the 0.04 ns transition limit on address and mask pins, which no cell in the kit meets, and their library default of 0.5 ns holds every macro input instead. The SDC's own transition limit is the standard cells' 1.5 ns at the slow corner. Their LEF gains an antenna gate area on every input, so that antenna repair protects the SRAM gates.
 
 Signals route on met1 to met4, and the power grid uses met4 and met5.
 
@@ -126,11 +128,13 @@ The rule (requirement 5) is that no endpoint that met the tree stage's margin af
 Clock tree
 ==========
 
-``clk`` enters at the mouth of the row A gap nearest the middle of the south edge and ``ring_clk`` on the north edge. ``flow/autofocus/clock.tcl`` builds both trees:
+``clk`` enters at the mouth of the row A gap nearest the middle of the south edge and ``ring_clk`` on the north edge. ``flow/autofocus/clock.tcl`` lays the whole ``clk`` tree out from the macro positions, and the tree builder makes only the ``ring_clk`` tree:
 
-* A ``clkbuf_16`` is placed at each clock pin and takes the port's load, so that the port never drives the wire to the middle of the die.
-* The 20 SRAM clock pins are taken off ``clk`` while the tree is built. Otherwise the tree builder gives them a tree of their own and balances it only coarsely against the flops. Afterwards each pin joins the leaf net whose driver is nearest to it, reached from the root through clock buffers alone, so it is never behind a clock gate.
-* The tree is built from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a ``clkbuf_16`` root, clusters of up to 60 flops within 150 um, about the width of a channel. The macros block the placement rows, so the upper levels of the tree land in the gaps and channels between the macro rows.
+* Ten stations in the gaps and channels, each driven by one ``clkinv_16`` on a bare wire from its parent: the junctions of the bank1 to bank2 gap with channels 1 and 2, the far ends of both channels, the east strip, the north strip and the mouth of the read gap between the line buffers.
+* 40 taps every 250 um along the channels, in the row gaps, the row C gaps and the north strip. A tap's driver sits at its station. Every flop joins its nearest tap, and each tap's flops are grouped by halving their box until a group holds at most 32, with one ``clkbuf_16`` at the centre of each group.
+* Clock gates hang on their station's net. A gate with more than 32 flops is copied, each copy taking a group of its flops with the same enable and test enable, so that every gate drives its flops directly.
+* Tap and gate drivers below an odd number of inverters are inverters themselves, so that every flop sees the clock in phase.
+* The 20 SRAM clock pins are taken off ``clk`` while the tree is built and then join the leaf net whose driver is nearest to them.
 * After repair, every clock net that drives only tree buffers gets a rule of double spacing on met1 to met4. Leaf nets keep the default rule.
 
 ``ring_clk`` gets its own small tree below its entry buffer. After the tree is built the SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the registers' mean clock arrival, and only then is timing repaired.

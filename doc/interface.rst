@@ -46,7 +46,7 @@ Ingest accepts one sample a cycle while a line slot is free. After a line's 64th
 Phase stream
 ============
 
-Each tile gives 64 phase words, word k for azimuth bin k, word 0 always 0 and TLAST on word 63. ``phase_tready`` may be held low for any time. Back-pressure stops the CORDIC and holds the tile's scratch, and through it the next tile's second half of lines. No word is lost or repeated.
+Each tile gives 64 phase words, word k for azimuth bin k, word 0 always 0 and TLAST on word 63. ``phase_tready`` may be held low for any time. Back-pressure fills the CORDIC's eight-word output queue, which then stops the drain of the scratch and holds the tile's scratch, and through it the next tile's second half of lines. No word is lost or repeated.
 
 Configuration ring
 ==================
@@ -94,7 +94,7 @@ Ring update while a tile accumulates or iterates  The tile keeps its snapshot. T
 Ring update between tiles, input waiting          A transfer that completes before the next tile's first sample is accepted applies to that tile. Otherwise the order is free: either the old or the new values are used, whole.
 Two updates in one open transfer                  The later one is sent after the open transfer ends. The earlier is never seen half-applied.
 Ingest against the scratch                        Ingest never writes the scratch buffer while its tile is open. It waits with ``img_tready`` low.
-Back-pressure on the phase stream                 The CORDIC and phase output stop, the scratch stays held, and ingest stops after four lines of the next tile.
+Back-pressure on the phase stream                 The phase output and the drain of the scratch stop once the CORDIC's queue is full, the scratch stays held, and ingest stops after four lines of the next tile.
 Back-pressure on the image stream                 None is applied from outside, the block only lowers ``img_tready``.
 Core reset during a transfer                      The transfer is abandoned in both domains, and a new one follows the reset.
 Ring reset during a transfer                      The core discards the capture, and a transfer of the defaults follows the reset.

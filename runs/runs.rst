@@ -228,7 +228,7 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 716,201
      - clock_tree.rst
    * - write registers at the port-0 corners, placement
-     - working tree after 8cb8476
+     - b7287c5
      - placement
      - -0.180
      - -0.2
@@ -238,7 +238,7 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 703,024
      - placement.rst
    * - same, clock tree
-     - working tree after 8cb8476
+     - b7287c5
      - clock tree
      - +0.269
      - 0
@@ -248,7 +248,7 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 715,563
      - placement.rst
    * - same, global route without a tree
-     - working tree after 8cb8476
+     - b7287c5
      - global route, 30 extra iterations
      - \-
      - \-

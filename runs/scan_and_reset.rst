@@ -120,7 +120,7 @@ Bad inputs: with ``RESET_B`` of the ``phase_tvalid`` register tied high in a cop
 On the clock tree
 =================
 
-Both scripts were run again on the clock tree database of the write-register placement (``3_cts.odb``, the working tree of this record's commit: RTL of commit e867396, the designed tree with its leaf buffers and 11 clock gate copies). The scan trace follows the chains through the tree's leaf buffers and the copied gates, which share the original gate's test enable.
+Both scripts were run again on the clock tree database of the write-register placement (``3_cts.odb`` of commit b7287c5: RTL of commit e867396, the designed tree with its leaf buffers and 11 clock gate copies). The scan trace follows the chains through the tree's leaf buffers and the copied gates, which share the original gate's test enable.
 
 .. code-block:: text
 
