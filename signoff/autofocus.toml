@@ -36,7 +36,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[timing.macro_pin]]
 name = ["*macro/addr0*", "*macro/addr1*", "*macro/wmask0*"]
-reason = "the macros' Liberty limits address and mask slew to 0.04 ns, which no kit cell can drive; the SDC's design-wide 0.75 ns limit holds these pins"
+reason = "the macros' Liberty limits address and mask slew to 0.04 ns, which no kit cell can drive; their library default of 0.5 ns holds these pins instead"
 
 # SCAN PORTS IN FUNC
 # The specification budgets the scan ports in shift and capture only. In func
