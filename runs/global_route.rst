@@ -22,7 +22,7 @@ Before any extra iteration, the same placement had 81,624 of overflow with the l
 
 .. image:: congestion.png
 
-The map (``scripts/unit_map`` with ``--congestion``) draws overflow in the channels and gaps from yellow to red, and overflow over a macro, where the router has no track at all, in blue. Most of the overflow lies over the macros. The router takes a net straight over a bank when the channel or gap that it should follow around the bank is full, so the blue marks demand that the channels cannot take. One such net joins two repair buffers in the north strip and in the gap between the bank3 macros. Its detour along the strip exists, and the router still crosses ``bank3_real``.
+The picture is the map of the latest route (placement of commit b7287c5, section below). The map (``scripts/unit_map`` with ``--congestion``) draws overflow in the channels and gaps from yellow to red, and overflow over a macro, where the router has no track at all, in blue. Most of the overflow lies over the macros. The router takes a net straight over a bank when the channel or gap that it should follow around the bank is full, so the blue marks demand that the channels cannot take. One such net joins two repair buffers in the north strip and in the gap between the bank3 macros. Its detour along the strip exists, and the router still crosses ``bank3_real``.
 
 Diagnosis
 =========

@@ -4,7 +4,7 @@
 
 ![placement](runs/placement.png)
 
-The picture is the legalized placement of commit 26a1424 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png.
+The picture is the legalized placement of commit b7287c5 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png.
 
 **Status: not signed off.** The RTL, testbench, model and the flow through placement and the clock tree are in place and run. Placement and the clock tree meet timing in `func` at the slow corner, and the designed clock tree meets the insertion limit on placement parasitics. The global route still overflows (runs/global_route.rst), so no detailed route, GDS, extracted timing, power, IR or deck figure exists, and `make signoff` has not been run end to end. Every open item is listed below and in `signoff/pending`.
 
@@ -17,15 +17,15 @@ The picture is the legalized placement of commit 26a1424 (`scripts/unit_map`): m
 | testbench on RTL | 12 runs pass | 12 of 12 pass | signoff `bench` (CI on 8cb8476) |
 | coverage of lines and branches | 90% | passes | signoff `coverage` (CI on 8cb8476) |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (a new draw after RTL changes, runs/mutants.rst) | signoff `mutants` (e867396; CI on 8cb8476) |
-| cells | about 38,000 (estimate) | 60,386 cells, 537,697 um2 at four lanes | synthesis (26a1424) |
+| cells | about 38,000 (estimate) | 60,386 cells, 537,697 um2 at four lanes (signoff `size` passes against the locked 76,000) | synthesis (26a1424), signoff `--only size` (72b3065) |
 | starting utilization | 45% | 45.03% | floorplan, build/autofocus/outline.txt (26a1424) |
 | outline | 1.5 wide to 1 tall | core 2530.00 x 1686.40 um | floorplan (26a1424), doc/floorplan.rst |
 | supply grid | every macro on vccd1 and vssd1 | both nets connected at every macro (check_power_grid) | floorplan and place (every run since 4b37f5a) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS +0.063 ns (ideal clocks); after the tree +0.324 ns setup, +0.041 ns hold | place and cts, runs/placement.rst, runs/clock_tree.rst (26a1424, 8cb8476) |
-| clock insertion delay | at most 3.5 ns | 1.28 to 3.27 ns at the slow corner on placement parasitics; not yet on extracted parasitics (open) | cts and `scripts/insertion_delay.tcl`, runs/clock_tree.rst (8cb8476) |
-| global route | no overflow | 46,584 after 30 extra iterations (open) | runs/global_route.rst |
-| scan shift through every chain | full scan, 8 chains | see runs/scan_and_reset.rst | `scripts/scan_shift` |
-| no control output unknown after reset | four-state simulation | see runs/scan_and_reset.rst | `scripts/reset_sim` |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS -0.180 ns (ideal clocks); after the tree +0.269 ns setup, +0.034 ns hold, placement parasitics | place and cts, runs/placement.rst (b7287c5) |
+| clock insertion delay | at most 3.5 ns | 1.45 to 3.21 ns at the slow corner on placement parasitics; not yet on extracted parasitics (open) | cts and `scripts/insertion_delay.tcl`, runs/clock_tree.rst, runs/placement.rst (b7287c5) |
+| global route | no overflow | 46,584 after 30 extra iterations (open) | runs/global_route.rst (b7287c5's placement) |
+| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass (10,002 flops) on the clock tree database | `scripts/scan_shift`, runs/scan_and_reset.rst (b7287c5) |
+| no control output unknown after reset | four-state simulation | passes on the synthesized netlist and the clock tree database | `scripts/reset_sim`, runs/scan_and_reset.rst (b7287c5) |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -64,10 +64,9 @@ Model and cases:
 
 ## Open items
 
-- Routing: the global route of the placed block overflows (66,220 after 30 extra iterations, met2 88% used), most of it where nets are pushed over the macros because the channels around them are full. The placed cell area is 1.5 times the synthesized area (770,702 um2 against 510,232 um2), so the 45% starting utilization ends near 68% of the free area. Detailed routing, fill, GDS, extraction, views and `make signoff` have not been run. runs/global_route.rst gives the congestion map and the changes to try next (an iterative CORDIC, lane placement that keeps fewer nets across rows A and B, routability-driven placement).
-- Placement timing: WNS -2.401 ns against the goal of -0.625 ns. The worst paths are 33-bit and 32-bit adds (the combine stage's carry-propagate add, the column-sweep accumulators, the sequencer's four-lane sum), which synthesis maps as ripple chains of `maj3` cells. Splitting them in the RTL did not help without a change to the synthesis of adders (runs/placement.rst).
-- Clock tree: 4.50 to 6.29 ns of insertion at the slow corner against 3.5 ns. Six settings of the stock tree builder were tried; a tree designed from the floorplan is still to be written (runs/clock_tree.rst).
-- Mutants: 25 of 30 caught against a bar of 26. The survivors are analysed in `runs/mutants.rst`.
-- Size: 60,804 cells at four lanes against the requirements' estimate of about 38,000. The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four. The RTL does not yet take a lane count other than four.
+- Routing: the global route overflows (46,584 after 30 extra iterations on the placement with the write registers at the port-0 corners, two thirds of every channel track in use). Signals may use met1 to met4 only and every macro blocks all four, so the whole wiring must fit in the channels, gaps and strips. Even with no layer adjustment a legalized placement overflows by about 9,600, most of it over the macros. No placement or route setting tried freed enough tracks (runs/global_route.rst), so the channels of this outline do not hold this netlist's wiring. Detailed routing, fill, GDS, extraction, views, the RC correlation and margin rules, power, IR, DRC, LVS and `make signoff` have therefore not been run.
+- Clock insertion delay: 1.28 to 3.27 ns on placement parasitics with the designed tree, under the 3.5 ns limit with 0.23 ns to spare; it has not been measured on extracted parasitics.
+- Size: 60,386 cells at four lanes against the requirements' estimate of about 38,000; the locked limits plan 76,000 (pending row `planned_cells`). The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
+- Mutants: the bars are met (26 of 30, 17 of 20) on the draw of the current RTL; the draw moved with the RTL's text, and the survivors are the same kinds that earlier draws left (runs/mutants.rst).
 - The testbench reads fresh status with two ring updates 8 ring periods apart, where the interface notes promise fresh status only after 14.
 - The SRAM macros have a typical Liberty view only, so every timing figure that involves them is an estimate, derated 10% each way.
