@@ -90,3 +90,23 @@ the router's CUGR mode                                               worse, rout
 Even with no layer adjustment at all the legalized placement overflows by 9,638, of which 7,735 lie over macros. The channels do not hold the wiring of this netlist, so the route needs either more channel area or less wire. Repair at a second seed moved the figures by about 5%, so smaller differences are noise.
 
 The clock tree's trunk nets carry a double-spacing rule. With congestion the router removes the rule from the nets one at a time (GRT-0273) and starts its extra iterations again each time, which is why the first routes of a tree did not finish.
+
+Route of the designed tree
+==========================
+
+The clock tree database of commit b7287c5 was routed globally with light adjustments (0.10, 0.05, 0 and 0), 30 extra iterations and 4 threads, twice:
+
+* With the tree's double-spacing rule on its 47 trunk nets, the router took the rule off one net after another (GRT-0273 on ``clk_north_strip``, ``clk_tap_row_a_west`` and others) and started its extra iterations again each time. After five such rounds and about 45 minutes it had not finished, and the run was stopped.
+* With the rule taken off every net before the route, it finished in 14 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            461987        314679           68.11%             3 /  1 / 5962
+   met2            420233        302262           71.93%             1 /  4 / 16070
+   met3            337811        163739           48.47%             2 /  1 / 752
+   met4            225990         69211           30.63%             1 /  3 / 1601
+   Total          1446021        849891           58.77%             7 /  9 / 24385
+   [INFO GRT-0018] Total wirelength: 7857450 um
+
+Of the overflow in the congestion report, 16,462 lies over the macros, where there is no track, and 1,077 in the channels. It comes from 499 nets, most of them nets of one lane whose cells sit on two sides of a bank: a lane fills its part of channel 1, the gap beside its column and part of channel 2, so its own nets cross row A or row B. The router puts such a net over the macro when the gap or channel mouth that it would have to follow is full, and met2 (72%) is the layer that runs out, while met3 and met4 keep half their tracks. The lighter adjustments are not a fix, since the detailed router needs the tracks that they give away around the cell pins. Detailed routing was not started.

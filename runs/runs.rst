@@ -257,3 +257,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - global_route.rst
+   * - route of the designed tree, light adjustments, no trunk rule
+     - b7287c5
+     - global route, 30 extra iterations
+     - \-
+     - \-
+     - \-
+     - 24,385
+     - \-
+     - \-
+     - global_route.rst
