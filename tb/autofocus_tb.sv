@@ -12,6 +12,7 @@ module autofocus_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int LINES_AHEAD = 4;          // lines of later tiles while a tile's words are pending
   localparam int LINE_CYCLES = 520;        // steady line interval at four lanes
+  localparam int STATUS_GAP = 14;          // ring periods before each update of a status read
 
   // PORTS
   logic clk = 1'b0;
@@ -342,6 +343,13 @@ module autofocus_tb;
   logic [17:0] ring_config = DEFAULT_CONFIG;
   int ring_edges = 0;             // rising edges since ring_rst_n rose
   int ring_updates = 0;           // updates since the last reset of either domain
+  int status_updates[$];          // issue numbers of the updates whose status is checked
+  int update_periods = 1000;      // ring periods since the last update strobe
+  int ring_clock_edges = 0;       // rising edges since time zero
+  int release_edge = 0;           // value of ring_clock_edges when a reset was last released
+
+  // A reset can be released while the clocks are stopped, so the release is taken from the reset itself.
+  always @(posedge rst_n or posedge ring_rst_n) release_edge = ring_clock_edges;
 
   always @(negedge ring_clk) begin
     logic [2:0] op;
@@ -357,6 +365,22 @@ module autofocus_tb;
   always @(posedge ring_clk) begin
     if (ring_known[0] && ring_dout !== ring_model[0])
       fail($sformatf("ring_dout %b, expected %b (edge %0d after ring reset)", ring_dout, ring_model[0], ring_edges + 1));
+
+    // status read spacing
+    ring_clock_edges++;
+    if (update_periods < 1000) update_periods++;
+    if (ring_op_on_edge && status_updates.size() > 0 && status_updates[0] == ring_done) begin
+      int reset_periods;
+      // the first edge after a release comes less than one period after it
+      reset_periods = rst_n && ring_rst_n ? ring_clock_edges - release_edge - 1 : -1;
+      void'(status_updates.pop_front());
+      if (!ring_update || ring_shift) fail("status read: no update on its edge");
+      if (update_periods < STATUS_GAP || reset_periods < STATUS_GAP)
+        fail($sformatf("status read: update %0d ring periods after the previous update and %0d after reset, %0d needed",
+                       update_periods, reset_periods, STATUS_GAP));
+    end
+    if (ring_update && !ring_shift) update_periods = 0;
+
     if (ring_op_on_edge) begin
       ring_reads.push_back(ring_dout);
       ring_done++;
@@ -386,6 +410,11 @@ module autofocus_tb;
   endfunction
 
   function automatic void ring_push_update();
+    ring_push(3'b010);
+  endfunction
+
+  function automatic void ring_push_status_update();
+    status_updates.push_back(ring_issued);
     ring_push(3'b010);
   endfunction
 
@@ -424,16 +453,19 @@ module autofocus_tb;
     ring_wait(8);
   endtask
 
-  // The status in an update's word is taken at the previous transfer, so two updates 8 periods apart give fresh status.
+  // The status in an update's word is taken at the previous transfer, so fresh status needs a second update
+  // STATUS_GAP periods after the first. The word shifted in ahead already holds the first that far from any earlier
+  // update or reset.
   task automatic ring_read_status(output logic [31:0] status);
-    int first = ring_issued;
+    int first;
     ring_push_word({14'($urandom), ring_config});
-    ring_push_update();
-    ring_push_idle(7);
-    ring_push_update();
+    ring_push_status_update();
+    ring_push_idle(STATUS_GAP - 1);
+    ring_push_status_update();
+    first = ring_issued;
     ring_push_word({14'($urandom), ring_config});
     ring_go();
-    status = ring_word(first + 41);
+    status = ring_word(first);
   endtask
 
   // STATUS
@@ -1057,7 +1089,7 @@ module autofocus_tb;
     logic [31:0] word;
     int first = ring_issued;
     ring_push_word({14'($urandom), ring_config});
-    ring_push_update();
+    ring_push_status_update();
     ring_push_word({14'($urandom), ring_config});
     ring_go();
     word = ring_word(first + 33);

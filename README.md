@@ -68,5 +68,4 @@ Model and cases:
 - Clock insertion delay: 1.28 to 3.27 ns on placement parasitics with the designed tree, under the 3.5 ns limit with 0.23 ns to spare; it has not been measured on extracted parasitics.
 - Size: 60,386 cells at four lanes against the requirements' estimate of about 38,000; the locked limits plan 76,000 (pending row `planned_cells`). The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
 - Mutants: the bars are met (26 of 30, 17 of 20) on the draw of the current RTL; the draw moved with the RTL's text, and the survivors are the same kinds that earlier draws left (runs/mutants.rst).
-- The testbench reads fresh status with two ring updates 8 ring periods apart, where the interface notes promise fresh status only after 14.
 - The SRAM macros have a typical Liberty view only, so every timing figure that involves them is an estimate, derated 10% each way.
