@@ -86,3 +86,5 @@ No.   Mutation                                                    Same kind as
 ====  ==========================================================  =====================================================
 
 The ``autofocus:mutants`` row is removed from signoff/pending.
+
+The bench's status reads now keep the interface notes' rule of 14 ``ring_clk`` periods between the two updates, and the bench fails any checked status read that does not (seen to fail with the old 8-period spacing, and with an update 10 periods after a test-mode reset). On that bench (commit e4e8ab3) ``--only design,bench,coverage,mutants`` passes: 12 of 12 runs, the same figures, and 26 of 30 and 17 of 20 mutants with the same survivors.
