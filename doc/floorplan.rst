@@ -4,7 +4,7 @@ Autofocus block: floorplan
 
 The ``autofocus`` core is a stack of three macro rows with two logic channels between them, a strip along each outer edge, and the ten SRAMs placed so that every edge with used pins faces a channel or a strip. The covariance banks sit in columns, one column per lane, so that each lane works in the channel beside the data-out edges of its own two macros. The floorplan script (``flow/autofocus/floorplan.tcl``) finds every macro by a pattern on its instance name and computes every location from the core size and the macro sizes, which it reads from the database.
 
-The figures below are from the run on the synthesis of the complete RTL (63,142 cells, 505,210 um2 of standard cells at the slow corner).
+The figures below are from the floorplan of commit b7287c5 (60,386 cells, 537,697 um2 of standard cells at the slow corner).
 
 Outline
 =======
@@ -20,11 +20,11 @@ The specification defines starting utilization as the synthesized standard-cell 
 ======================  ====================
 Quantity                Value
 ======================  ====================
-standard-cell area *A*  505,210 um2
+standard-cell area *A*  537,697 um2
 macros with halos *B*   3,072,555 um2
-core                    2508.38 x 1672.80 um
-die                     2528.62 x 1694.56 um
-utilization as defined  44.97%
+core                    2530.00 x 1686.40 um
+die                     2550.24 x 1708.16 um
+utilization as defined  45.03%
 ======================  ====================
 
 The outline is recomputed on every synthesis until RTL freeze, when it is fixed.
@@ -61,14 +61,14 @@ Band         Content                                   y (um)   Height (um)
 ===========  ========================================  =======  ===========
 south strip  row A write edges, clk and rst_n          10.88    28.78
 row A        bank0_real, bank1_real, bank2_real in R0  39.66    416.54
-channel 1    lanes 0 to 2, capture flops of rows A, B  456.20   163.06
-row B        bank0_imag, bank1_imag, bank2_imag in MX  619.26   416.54
-channel 2    lane 3, shift unit, sequencer             1035.80  155.02
-row C        line0 R270, line1 R90, bank3 pair in MX   1190.82  479.78
-north strip  line buffer address edges, bank3 writes   1670.60  13.08
+channel 1    lanes 0 to 2, capture flops of rows A, B  456.20   169.96
+row B        bank0_imag, bank1_imag, bank2_imag in MX  626.16   416.54
+channel 2    lane 3, shift unit, sequencer             1042.70  161.92
+row C        line0 R270, line1 R90, bank3 pair in MX   1204.62  479.78
+north strip  line buffer address edges, bank3 writes   1684.40  12.88
 ===========  ========================================  =======  ===========
 
-Every macro top edge sits 0.8 um above a multiple of 6.9 um, which lines the macro pins up with the routing grid. Row A is placed from the south edge upwards and row C from the north edge downwards, each rounded to the next allowed height outwards. Row B takes 52% of the height left between them for channel 1, because channel 1 holds three lanes and channel 2 one lane with the shift unit and sequencer. The bank3 pair sits at the line buffers' bottom edge, so above it the north strip is 75.18 um tall and holds bank3's write registers.
+Every macro top edge sits 0.8 um above a multiple of 6.9 um, which lines the macro pins up with the routing grid. Row A is placed from the south edge upwards and row C from the north edge downwards, each rounded to the next allowed height outwards. Row B takes 52% of the height left between them for channel 1, because channel 1 holds three lanes and channel 2 one lane with the shift unit and sequencer. The bank3 pair sits at the line buffers' bottom edge, so above it the north strip is 74.98 um tall and holds bank3's write registers.
 
 In rows A and B the three bank columns start at the same x, so each lane in channel 1 lies over its own column. Each column has a gap of about 100 um to its west, beside the port-0 corner of both banks, for the write registers.
 
@@ -78,11 +78,11 @@ Gap                           x (um)   Width (um)
 west of bank0                 10.12    99.82
 bank0 to bank1                793.04   100.28
 bank1 to bank2                1576.42  99.82
-east strip over rows A and B  2359.34  159.16
-row C west strip (ingest)     10.12    106.72
-line0 to line1 (read gap)     514.34   106.66
-line1 to bank3_real           1018.50  68.02
-bank3_real to bank3_imag      1769.62  60.26
+east strip over rows A and B  2359.34  180.78
+row C west strip (ingest)     10.12    117.76
+line0 to line1 (read gap)     525.38   117.24
+line1 to bank3_real           1040.12  68.02
+bank3_real to bank3_imag      1791.24  60.26
 ============================  =======  ==========
 
 In row C the two line buffers face each other with their data-out edges across the read gap, which holds the read capture flops and the shift unit's input. ``line0`` writes from the west strip, where ``ingest`` sits by the image pins. The two gaps east of ``line1`` carry lane 3's write buses up to the north strip and are at least 60 um wide. ``bank3_imag`` is flush with its 5.52 um halo at the east edge, so no row is left beside it.
@@ -100,7 +100,7 @@ Ports                                   Edge   Place
 ``test_mode``, ``scan_en``, ``scan_*``  south  the same gap mouth
 ======================================  =====  ===================================
 
-The middle of the south edge (x = 1264 um) lies under ``bank1_real``. The nearest gap mouth is the one between ``bank1_real`` and ``bank2_real`` at x = 1626 um (362 um away, against 421 um for the gap west of ``bank1_real``), so the clock root turns north into channel 1 at once. Signal pins are on met3 on the west and east edges and on met2 on the north and south edges.
+The middle of the south edge (x = 1275 um) lies under ``bank1_real``. The nearest gap mouth is the one between ``bank1_real`` and ``bank2_real`` at x = 1626 um (351 um away, against 432 um for the gap west of ``bank1_real``), so the clock root turns north into channel 1 at once. Signal pins are on met3 on the west and east edges and on met2 on the north and south edges.
 
 Power grid
 ==========
