@@ -135,7 +135,7 @@ Clock tree
 * Clock gates hang on their station's net. A gate with more than 32 flops is copied, each copy taking a group of its flops with the same enable and test enable, so that every gate drives its flops directly.
 * Tap and gate drivers below an odd number of inverters are inverters themselves, so that every flop sees the clock in phase.
 * The 20 SRAM clock pins are taken off ``clk`` while the tree is built and then join the leaf net whose driver is nearest to them.
-* After repair, every clock net that drives only tree buffers gets a rule of double spacing on met1 to met4. Leaf nets keep the default rule.
+* Every clock net keeps the default routing rule. With a double-spacing rule on the trunk nets, the global router took the rule off one congested net after another (GRT-0273) and started its extra iterations again each time, so a route did not finish (runs/global_route.rst).
 
 ``ring_clk`` gets its own small tree below its entry buffer. After the tree is built the SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the registers' mean clock arrival, and only then is timing repaired.
 

@@ -47,8 +47,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# TRUNK RULE AND CHECKS
-clock_trunk_ndr
+# CHECKS
 global_connect
 estimate_parasitics -placement
 check_constraints cts

@@ -8,21 +8,25 @@ set_propagated_clock [all_clocks]
 set start [clock seconds]
 
 # DETAILED ROUTE
+# The route stops after 24 iterations, where a clean block has long
+# converged, so that a route of an overflowing global route still ends in
+# hours. What is left stands in the violation count.
 set route_options [list -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
-  -droute_end_iter 64 -verbose 1]
+  -droute_end_iter 24 -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS
 # Wires that the router made longer than their guides can break the ratio
-# again, so each repair is followed by another route.
+# again, so the repair is followed by another route, once.
 set round 0
-while {[check_antennas -report_file $out_dir/5_route.antenna.rpt] > 0 && $round < 3} {
+set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
+if {$antenna_nets > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   detailed_route {*}$route_options
   incr round
+  set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
 }
-set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
 
 # ROUTING RESULT
 set handle [open $out_dir/5_route.drc.rpt]

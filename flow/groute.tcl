@@ -8,18 +8,32 @@ set_propagated_clock [all_clocks]
 set start [clock seconds]
 
 # ROUTING LAYERS
-# The adjustments are set here and not before placement, because the placer
-# reads them too and would inflate the cells. met1 keeps room for pin access
-# under the rails and met2 for the vertical escapes from it.
+# Light adjustments, because the channels are the only routing area and
+# heavier ones send more nets straight over the macros, where no track
+# exists (67,437 overflow at 0.45/0.35/0.10/0.10 against 9,638 at none on
+# one placement, runs/global_route.rst). They are set here and not before
+# placement, because the placer reads them too and would inflate the cells.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met1 0.10
+set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met3 0
+set_global_routing_layer_adjustment met4 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/4_groute.congestion.rpt -verbose
+# The route is kept even where it overflows, so that the later stages and
+# sign-off can run. The overflow is printed and stands as an open item.
+set route_options [list -allow_congestion -congestion_iterations 30]
+proc congestion_overflow {report} {
+  if {![file exists $report]} { return "not reported" }
+  set handle [open $report]
+  set overflow 0
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] { incr overflow $count }
+  close $handle
+  return $overflow
+}
+global_route {*}$route_options -congestion_report_file $out_dir/4_groute.congestion.rpt -verbose
+puts "groute: overflow [congestion_overflow $out_dir/4_groute.congestion.rpt] after the first route"
 estimate_parasitics -global_routing
 report_corners groute_before_repair
 
@@ -28,7 +42,8 @@ use_cells_for place
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/4_groute.congestion_design.rpt
+global_route -end_incremental {*}$route_options -congestion_report_file $out_dir/4_groute.congestion_design.rpt
+puts "groute: overflow [congestion_overflow $out_dir/4_groute.congestion_design.rpt] after design repair"
 estimate_parasitics -global_routing
 
 # Rebuffering is left out, as at placement: its chains of buf_1 cells at one
@@ -40,7 +55,8 @@ repair_timing -hold -hold_margin $hold_margin
 use_cells_for place
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/4_groute.congestion_timing.rpt
+global_route -end_incremental {*}$route_options -congestion_report_file $out_dir/4_groute.congestion_timing.rpt
+puts "groute: overflow [congestion_overflow $out_dir/4_groute.congestion_timing.rpt] after timing repair"
 
 # ANTENNAS
 # The ratio margin leaves room for the detailed router's longer wires, and

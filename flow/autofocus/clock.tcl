@@ -22,10 +22,6 @@ set clock_gate_direct_sinks 16
 set clock_gate_direct_span 100.0 ;# um, half perimeter
 set clock_macro_pins {clk0 clk1}
 
-# Clock nets above the leaves keep double spacing on the signal layers, to
-# lower their coupling to neighbours on the long channel runs.
-set clock_ndr_layers {met1 met2 met3 met4}
-
 # MACRO CLOCK PINS
 # The tree builder gives macro clock pins a tree of their own and balances
 # it only coarsely against the flops. Each SRAM clock pin is therefore taken
@@ -154,44 +150,6 @@ proc insert_entry_buffers {ports} {
     $inst setPlacementStatus PLACED
     puts [format "clock: entry buffer for %s at (%.1f, %.1f)" $port [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
-}
-
-# TRUNK RULE
-proc clock_trunk_ndr {} {
-  global clock_ndr_layers
-  set tech [ord::get_db_tech]
-  set unit [$tech getDbUnitsPerMicron]
-  set widths {}
-  set spacings {}
-  foreach name $clock_ndr_layers {
-    set layer [$tech findLayer $name]
-    lappend widths $name [expr {[$layer getWidth] / double($unit)}]
-    lappend spacings $name [expr {2.0 * [$layer getSpacing] / $unit}]
-  }
-  create_ndr -name clock_trunk -width $widths -spacing $spacings
-  set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-
-  # A trunk net is driven by the port or a tree buffer and drives only tree
-  # buffers.
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set trunk 1
-    set loads 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        if {![is_tree_buffer $inst]} { set trunk 0; break }
-        continue
-      }
-      incr loads
-      if {![is_tree_buffer $inst]} { set trunk 0; break }
-    }
-    if {$trunk && $loads > 0} {
-      $net setNonDefaultRule $rule
-      incr count
-    }
-  }
-  puts "clock: double-spacing rule on $count trunk nets"
 }
 
 # FLOORPLAN QUERIES
