@@ -8,12 +8,12 @@ set_propagated_clock [all_clocks]
 set start [clock seconds]
 
 # DETAILED ROUTE
-# The route stops after 24 iterations, where a clean block has long
-# converged, so that a route of an overflowing global route still ends in
-# hours. What is left stands in the violation count.
+# The route stops after 12 iterations, so that the route of an overflowing
+# global route still ends within about three hours on 8 threads. What is
+# left stands in the violation count.
 set route_options [list -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
-  -droute_end_iter 24 -verbose 1]
+  -droute_end_iter 12 -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS
