@@ -179,6 +179,45 @@ foreach held $held_groups {
   odb::dbRegion_destroy $region
 }
 
+# GAP DENSITY
+# The gaps beside the bank columns carry every crossing between the rows,
+# so global placement fills them to at most 40% and the channels take the
+# rest. The blockages are removed after a second global
+# placement from the first one's positions, since the placer cannot hold
+# regions and partial blockages together.
+set gap_density 40
+set gap_blockages {}
+proc gap_blockage {x0 y0 x1 y1} {
+  global block gap_blockages gap_density
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $gap_density
+  lappend gap_blockages $blockage
+}
+set west_edge $core_x0
+foreach lane {0 1 2} {
+  lassign [macro_box bank${lane}_real] real_x0 real_y0 real_x1 real_y1
+  lassign [macro_box bank${lane}_imag] imag_x0 imag_y0 imag_x1 imag_y1
+  gap_blockage $west_edge [expr {$real_y0 + $hold_height}] $real_x0 $real_y1
+  gap_blockage $west_edge $imag_y0 $imag_x0 [expr {$imag_y1 - $hold_height}]
+  set west_edge $real_x1
+}
+lassign [macro_box bank3_real] real_x0 real_y0 real_x1 real_y1
+lassign [macro_box bank3_imag] imag_x0 imag_y0 imag_x1 imag_y1
+lassign [macro_box line1] line1_x0 line1_y0 line1_x1 line1_y1
+gap_blockage $line1_x1 $real_y0 $real_x0 $real_y1
+gap_blockage $real_x1 $imag_y0 $imag_x0 $imag_y1
+puts "global: [llength $gap_blockages] gap blockages at $gap_density%"
+
+# The north strip over the line buffers is only a few rows tall and is the
+# one way past them on the north side, so global placement leaves it to
+# routing. Its taps stay, so the blockage goes with the others.
+set strip_blockage [odb::dbBlockage_create $block $core_x0 $line1_y1 [expr {$line1_x1 + 20000}] $core_y1]
+
+global_placement -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
+foreach blockage [concat $gap_blockages [list $strip_blockage]] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # A placement that diverged leaves cells piled on the macros, and repair and
 # legalization then take hours, so such a run stops here.
 set macro_boxes {}
