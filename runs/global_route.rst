@@ -110,3 +110,45 @@ The clock tree database of commit b7287c5 was routed globally with light adjustm
    [INFO GRT-0018] Total wirelength: 7857450 um
 
 Of the overflow in the congestion report, 16,462 lies over the macros, where there is no track, and 1,077 in the channels. It comes from 499 nets, most of them nets of one lane whose cells sit on two sides of a bank: a lane fills its part of channel 1, the gap beside its column and part of channel 2, so its own nets cross row A or row B. The router puts such a net over the macro when the gap or channel mouth that it would have to follow is full, and met2 (72%) is the layer that runs out, while met3 and met4 keep half their tracks. The lighter adjustments are not a fix, since the detailed router needs the tracks that they give away around the cell pins. Detailed routing was not started.
+
+Where the demand lies
+=====================
+
+The tree of commit 7da1ba6 (the same placement as b7287c5, rebuilt from a clean checkout with the same figures: placed WNS -0.180 ns, tree +0.269 / +0.034 ns) was routed globally with the light adjustments, 30 extra iterations, no trunk rule and ``-allow_congestion`` (8 threads, 13 minutes), and its guides were written and read back:
+
+.. code-block:: text
+
+   met1            461987        314529           68.08%             3 /  1 / 5972
+   met2            420233        302570           72.00%             1 /  5 / 15413
+   met3            337811        167223           49.50%             2 /  1 / 568
+   met4            225990         70763           31.31%             1 /  3 / 1842
+   Total          1446021        855085           59.13%             7 / 10 / 23795
+   [INFO GRT-0018] Total wirelength: 7908117 um
+
+396 nets have a guide more than 12 um inside a macro. 179 of them are driven by repair buffers (``wire*``, ``load_slew*``), 197 by lane cells, and they cross row A (117 nets), row B (113) and row C (191, mostly ``line1`` and the bank3 pair). Many routes take long detours as well: a five-pin net of lane 1 whose pins lie within 265 x 100 um at the mouth of the bank0 to bank1 gap was routed down the gap, along the south strip to the east strip and back, over 1.6 mm.
+
+The same placement routed with ``-infinite_cap`` gives 5.65 m of wire against 7.91 m, so the detours forced by the capacity add 40%. ``scripts/unit_map --guides`` draws the demand of each gcell over its capacity (met1 and met3 horizontal, met2 and met4 vertical, at their pitches, less the router's derating). With unlimited capacity the demand gathers in the row gaps and along the macro edges. With the real capacity the router spreads it over the channels and takes the rest over the macros (blue):
+
+.. image:: route_demand.png
+
+Off the macros the mean use is 0.61 of the horizontal and 0.65 of the vertical tracks, so the block as a whole has room. The shortage is vertical, in the 100 um gaps of rows A and B and the gaps of row C, which every crossing between the rows must use and which the lanes fill with their own cells at the full density of the core.
+
+Gaps left to routing
+====================
+
+Global placement now runs twice. The first pass is the seeded one with the register and ring regions. The second starts from its result with partial placement blockages over the row gaps and without the regions, because the placer gives a region a negative utilization when partial blockages are present (GPL-0019, then GPL-0304 divergence). Each run below was judged at global route on its own tree, built on 4 threads:
+
+=============================================================  ========  =======  =========  ========  =========
+Run                                                            Overflow  Wire     Nets over  Placed    Tree
+                                                                         (m)      macros     WNS (ns)  WNS (ns)
+=============================================================  ========  =======  =========  ========  =========
+no blockage (7da1ba6)                                          23,795    7.91     396        -0.180    +0.269
+gaps of rows A and B and the two gaps east of ``line1``, 50%   15,706    7.17     285        -1.111    -0.174
+same at 40%, north strip over the line buffers kept free       9,914     7.06     184        -1.168    -0.284
+=============================================================  ========  =======  =========  ========  =========
+
+With the gaps at 40% row A has no crossing left, and the remaining routes over the macros are those of lanes 0 and 1 over their imaginary banks (83 nets) and of lane 3 over ``bank3_imag`` (45). The lanes 0 and 1 still spill into channel 2 above row B.
+
+.. image:: route_demand_gaps.png
+
+The placed slack falls to about -1.1 ns with the gaps thinned, against the goal of -0.625 ns at placement, and the tree stage ends at -0.28 ns, so the change costs timing that the later repair must win back. The change is in ``flow/autofocus/global_place.tcl``; the routed run below was made before it, on the placement without blockages.
