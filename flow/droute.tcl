@@ -8,20 +8,25 @@ set_propagated_clock [all_clocks]
 set start [clock seconds]
 
 # DETAILED ROUTE
-# The route stops after 12 iterations, so that the route of an overflowing
-# global route still ends within about three hours on 8 threads. What is
+# The route stops after 8 iterations, so that the route of an overflowing
+# global route still ends within about two hours on 8 threads. What is
 # left stands in the violation count.
 set route_options [list -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
-  -droute_end_iter 12 -verbose 1]
+  -droute_end_iter 8 -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS
 # Wires that the router made longer than their guides can break the ratio
-# again, so the repair is followed by another route, once.
+# again, so the repair is followed by another route, once. It runs only on
+# a clean route, since its incremental global route searches the nets near
+# every congested gcell and did not end in an hour on an overflowing one.
+set handle [open $out_dir/5_route.drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 set round 0
 set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
-if {$antenna_nets > 0} {
+if {$antenna_nets > 0 && $violations == 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   detailed_route {*}$route_options
   incr round

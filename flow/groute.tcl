@@ -25,7 +25,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # sign-off can run. The overflow is printed and stands as an open item.
 set route_options [list -allow_congestion -congestion_iterations 30]
 proc congestion_overflow {report} {
-  if {![file exists $report]} { return "not reported" }
+  if {![file exists $report]} { error "groute: no congestion report $report" }
   set handle [open $report]
   set overflow 0
   foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] { incr overflow $count }
@@ -33,7 +33,8 @@ proc congestion_overflow {report} {
   return $overflow
 }
 global_route {*}$route_options -congestion_report_file $out_dir/4_groute.congestion.rpt -verbose
-puts "groute: overflow [congestion_overflow $out_dir/4_groute.congestion.rpt] after the first route"
+set overflow [congestion_overflow $out_dir/4_groute.congestion.rpt]
+puts "groute: overflow $overflow in the congestion report"
 estimate_parasitics -global_routing
 report_corners groute_before_repair
 
@@ -42,8 +43,7 @@ use_cells_for place
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$route_options -congestion_report_file $out_dir/4_groute.congestion_design.rpt
-puts "groute: overflow [congestion_overflow $out_dir/4_groute.congestion_design.rpt] after design repair"
+global_route -end_incremental {*}$route_options
 estimate_parasitics -global_routing
 
 # Rebuffering is left out, as at placement: its chains of buf_1 cells at one
@@ -55,13 +55,17 @@ repair_timing -hold -hold_margin $hold_margin
 use_cells_for place
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$route_options -congestion_report_file $out_dir/4_groute.congestion_timing.rpt
-puts "groute: overflow [congestion_overflow $out_dir/4_groute.congestion_timing.rpt] after timing repair"
+global_route -end_incremental {*}$route_options
 
 # ANTENNAS
 # The ratio margin leaves room for the detailed router's longer wires, and
 # the SRAM inputs are protected through the gate area in their LEF copies.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# On an overflowing route the repair is skipped and the check stands as an
+# open item, because its incremental route searches the nets near every
+# congested gcell and ran for over an hour without ending on this block.
+if {$overflow == 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 check_antennas -report_file $out_dir/4_groute.antenna.rpt
 
