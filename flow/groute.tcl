@@ -39,23 +39,29 @@ estimate_parasitics -global_routing
 report_corners groute_before_repair
 
 # REPAIR ON ROUTED WIRE LENGTHS
-use_cells_for place
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$route_options
-estimate_parasitics -global_routing
+# Repair, like the antenna repair below, runs only on a route without
+# overflow. Each change re-routes its nets with the rip-up iterations, and on
+# the overflowing route hold repair had not placed its first buffers after
+# 15 minutes. There the routed block is repaired by the ECO stage instead.
+if {$overflow == 0} {
+  use_cells_for place
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$route_options
+  estimate_parasitics -global_routing
 
-# Rebuffering is left out, as at placement: its chains of buf_1 cells at one
-# spot come apart in legalization.
-repair_timing -setup -setup_margin [dict get $setup_margin grt] -repair_tns 100 -skip_buffering
-set hold_margin 0.05
-use_cells_for hold
-repair_timing -hold -hold_margin $hold_margin
-use_cells_for place
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$route_options
+  # Rebuffering is left out, as at placement: its chains of buf_1 cells at
+  # one spot come apart in legalization.
+  repair_timing -setup -setup_margin [dict get $setup_margin grt] -repair_tns 100 -skip_buffering
+  set hold_margin 0.05
+  use_cells_for hold
+  repair_timing -hold -hold_margin $hold_margin
+  use_cells_for place
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$route_options
+}
 
 # ANTENNAS
 # The ratio margin leaves room for the detailed router's longer wires, and
