@@ -11,8 +11,7 @@ set start [clock seconds]
 # The route stops after 8 iterations, so that the route of an overflowing
 # global route still ends within about two hours on 8 threads. What is
 # left stands in the violation count.
-set route_options [list -bottom_routing_layer met1 -top_routing_layer met4 \
-  -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
+set route_options [list -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
   -droute_end_iter 8 -verbose 1]
 detailed_route {*}$route_options
 

@@ -76,12 +76,11 @@ puts "eco: $changed instances new or changed, [dict size $touched] nets to route
 global_route -end_incremental
 
 # ROUTE, FILL AND SAVE
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
   -output_drc $out_dir/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
 if {[check_antennas -report_file $out_dir/7_eco.antenna.rpt] > 0} {
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $out_dir/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out_dir/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
