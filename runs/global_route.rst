@@ -145,10 +145,26 @@ Run                                                            Overflow  Wire   
 no blockage (7da1ba6)                                          23,795    7.91     396        -0.180    +0.269
 gaps of rows A and B and the two gaps east of ``line1``, 50%   15,706    7.17     285        -1.111    -0.174
 same at 40%, north strip over the line buffers kept free       9,914     7.06     184        -1.168    -0.284
+same, and lanes 0 to 2 held below the top of row B (not taken)  7,999     \-       149        -1.237    -0.214
 =============================================================  ========  =======  =========  ========  =========
 
-With the gaps at 40% row A has no crossing left, and the remaining routes over the macros are those of lanes 0 and 1 over their imaginary banks (83 nets) and of lane 3 over ``bank3_imag`` (45). The lanes 0 and 1 still spill into channel 2 above row B.
+The last row held each of lanes 0 to 2 in an inclusive region from the south edge to the top of row B during the first pass. It lowers the overflow by another fifth, and was measured too late to enter the routed run, so it is not in the flow. With the gaps at 40% row A has no crossing left, and the remaining routes over the macros are those of lanes 0 and 1 over their imaginary banks (83 nets) and of lane 3 over ``bank3_imag`` (45). The lanes 0 and 1 still spill into channel 2 above row B.
 
 .. image:: route_demand_gaps.png
 
 The placed slack falls to about -1.1 ns with the gaps thinned, against the goal of -0.625 ns at placement, and the tree stage ends at -0.28 ns, so the change costs timing that the later repair must win back. The change is in ``flow/autofocus/global_place.tcl``; the routed run below was made before it, on the placement without blockages.
+
+Antenna repair on an overflowing route
+======================================
+
+The first route of the tree of commit 05a49b0's placement gives the same overflow as the probe above (9,837 in the congestion report, 9,914 in the router's table). A route of the placement without blockages, on commit 5fa80ad, was stopped after its antenna repair had run for over an hour on one thread:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 1574 antenna violations.
+   [INFO GRT-0302] Inserted 503 jumpers for 464 nets.
+   [INFO GRT-0012] Found 1183 antenna violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO GRT-0015] Inserted 3337 diodes.
+
+A stack trace of the process showed it in ``GlobalRouter::updateDirtyRoutes`` under ``repairAntennas``, in ``FastRouteCore::getCongestionNets``, which looks up the nets near each congested gcell. The antenna repair now runs only on a route without overflow, both before and after the detailed route, and the antenna check stands as an open item until then.

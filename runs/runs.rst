@@ -267,3 +267,53 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - global_route.rst
+   * - clean rebuild, probe route with guides read back
+     - 7da1ba6
+     - global route, 30 extra iterations
+     - +0.269 (tree)
+     - 0
+     - +0.034 (tree)
+     - 23,795
+     - \-
+     - 715,563
+     - global_route.rst
+   * - same, placed with the gaps at 50%
+     - 5fa80ad and a copy of the placement script
+     - global route, 30 extra iterations
+     - -0.174 (tree)
+     - -0.174
+     - +0.039 (tree)
+     - 15,706
+     - \-
+     - \-
+     - global_route.rst
+   * - gaps at 40%, north strip over the line buffers free
+     - 026de6e
+     - global route, 30 extra iterations
+     - -0.284 (tree); -2.428 on global-route wires
+     - -42.693 on global-route wires
+     - +0.037 (tree); -1.365 on global-route wires
+     - 9,914 (9,837 in the congestion report)
+     - \-
+     - \-
+     - global_route.rst
+   * - same, lanes 0 to 2 held below row B (not taken)
+     - 026de6e and a copy of the placement script
+     - global route, 30 extra iterations
+     - -0.214 (tree)
+     - -0.214
+     - +0.039 (tree)
+     - 7,999
+     - \-
+     - \-
+     - global_route.rst
+   * - placement without blockages, global-route stage with repair and antenna repair
+     - 5fa80ad
+     - stopped in antenna repair after 1 h 20 min of the stage
+     - -11.864 on global-route wires, before repair
+     - -1,494.847
+     - -0.531
+     - 23,795
+     - \-
+     - \-
+     - global_route.rst

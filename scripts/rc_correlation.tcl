@@ -134,19 +134,19 @@ close $handle
 if {[dict size $extracted] == 0} { error "rc_correlation: no nets read from $routed_spef" }
 
 # FIT OF EXTRACTED CAPACITANCE PER UM
-# Clock trunks keep double spacing and are left out of the fit.
+# Nets with a non-default rule (wider spacing) are left out of the fit.
 set block [ord::get_db_block]
 set size [expr {[llength $layers] + 1}]
 for {set row 0} {$row < $size} {incr row} {
   for {set column 0} {$column <= $size} {incr column} { set normal($row,$column) 0.0 }
 }
-set trunks [dict create]
+set wide_nets [dict create]
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { dict set trunks [string map {\\ ""} [$net getName]] 1 }
+  if {[$net getNonDefaultRule] ne "NULL"} { dict set wide_nets [string map {\\ ""} [$net getName]] 1 }
 }
 set fitted_nets 0
 dict for {net lengths} $routed_lengths {
-  if {![dict exists $extracted $net] || [dict exists $trunks $net]} continue
+  if {![dict exists $extracted $net] || [dict exists $wide_nets $net]} continue
   if {[tcl::mathop::+ {*}$lengths] < 5.0} continue
   set terms [concat $lengths 1.0]
   set value [dict get $extracted $net]
