@@ -8,11 +8,12 @@ set_propagated_clock [all_clocks]
 set start [clock seconds]
 
 # DETAILED ROUTE
-# The route stops after 8 iterations, so that the route of an overflowing
-# global route still ends within about two hours on 8 threads. What is
-# left stands in the violation count.
+# The route stops after 2 iterations while the global route overflows: on
+# this block the first iteration alone took 27 minutes on 8 threads and left
+# 141,238 violations, which later iterations cannot clear without tracks.
+# What is left stands in the violation count.
 set route_options [list -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
-  -droute_end_iter 8 -verbose 1]
+  -droute_end_iter 2 -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS
