@@ -27,7 +27,7 @@ die                     2550.24 x 1708.16 um
 utilization as defined  45.03%
 ======================  ====================
 
-The outline is recomputed on every synthesis until RTL freeze, when it is fixed.
+The outline is fixed since RTL freeze at the figures above, which ``compute_outline`` gave for the frozen RTL's synthesis. ``flow/autofocus/setup.tcl`` holds them as ``frozen_core``, and the floorplan prints the outline that a later netlist would give beside the one that it uses.
 
 Halos
 =====

@@ -166,3 +166,8 @@ Test modes
 ----------
 
 In ``shift`` and ``capture`` (``test_mode`` = 1) the tester drives both clocks at 20 MHz. It may stop both clocks while it holds a reset, and the block leaves such a reset as it leaves a functional one. There are eight scan chains: chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``, entering at ``scan_in[n]`` and leaving at ``scan_out[n]``. Chain 7 ends on the falling-edge ``ring_dout`` register, so no lockup latch is needed. Every clock gate takes ``scan_en`` as its test enable.
+
+RTL freeze
+==========
+
+The RTL is frozen. Its synthesis gives 60,386 cells and 537,697 um2 of cell area, and the outline computed from it at 45% starting utilization is fixed: core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um (4,356,218 um2), as derived in the floorplan notes. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.

@@ -34,6 +34,9 @@ foreach {role pattern orient} $macro_roles {
 
 # OUTLINE
 lassign [compute_outline $macros] core_width core_height cell_area blocked_area
+puts [format "floorplan: the netlist gives a core of %.2f x %.2f um, the frozen outline is %.2f x %.2f um" \
+  $core_width $core_height {*}$frozen_core]
+lassign $frozen_core core_width core_height
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
