@@ -4,26 +4,26 @@
 
 ![placement](runs/placement.png)
 
-The picture is the legalized placement of commit b7287c5 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png.
+The picture is the legalized placement of commit b7287c5 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png, and the route demand of the current placement, with the row gaps left to routing, in runs/route_demand_gaps.png.
 
-**Status: not signed off.** The RTL, testbench, model and the flow through placement and the clock tree are in place and run. Placement and the clock tree meet timing in `func` at the slow corner, and the designed clock tree meets the insertion limit on placement parasitics. The global route still overflows (runs/global_route.rst), so no detailed route, GDS, extracted timing, power, IR or deck figure exists, and `make signoff` has not been run end to end. Every open item is listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). The RTL, testbench, model and the flow through placement and the clock tree are in place and run, and the routing stages run on an overflowing global route. The global route still overflows (9,914 on commit 026de6e's placement, runs/global_route.rst), and so the detailed route cannot be clean. The timing and repair figures after the tree therefore rest on overflowing routes. Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff `--only lock,design,bench` (e867396; CI on 8cb8476) |
+| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff `--only lock,design,bench` (e867396; CI on 1f784e3) |
 | per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | bench workload (e867396) |
-| testbench on RTL | 12 runs pass | 12 of 12 pass | signoff `bench` (CI on 8cb8476) |
-| coverage of lines and branches | 90% | passes | signoff `coverage` (CI on 8cb8476) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (a new draw after RTL changes, runs/mutants.rst) | signoff `mutants` (e867396; CI on 8cb8476) |
-| cells | about 38,000 (estimate) | 60,386 cells, 537,697 um2 at four lanes (signoff `size` passes against the locked 76,000) | synthesis (26a1424), signoff `--only size` (72b3065) |
-| starting utilization | 45% | 45.03% | floorplan, build/autofocus/outline.txt (26a1424) |
-| outline | 1.5 wide to 1 tall | core 2530.00 x 1686.40 um | floorplan (26a1424), doc/floorplan.rst |
+| testbench on RTL | 12 runs pass | 12 of 12 pass | signoff `bench` (CI on 1f784e3) |
+| coverage of lines and branches | 90% | passes | signoff `coverage` (CI on 1f784e3) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (runs/mutants.rst) | signoff `mutants` (e867396; CI on 1f784e3) |
+| cells | about 38,000 (estimate) | 60,386 cells, 537,697 um2 at four lanes (signoff `size` passes against the locked 76,000) | synthesis (9913bdd), signoff `--only size` (72b3065) |
+| starting utilization | 45% | 45.03% | floorplan, build/autofocus/outline.txt (9913bdd) |
+| outline | 1.5 wide to 1 tall, fixed at RTL freeze | core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um | floorplan (9913bdd), doc/floorplan.rst |
 | supply grid | every macro on vccd1 and vssd1 | both nets connected at every macro (check_power_grid) | floorplan and place (every run since 4b37f5a) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS -0.180 ns (ideal clocks); after the tree +0.269 ns setup, +0.034 ns hold, placement parasitics | place and cts, runs/placement.rst (b7287c5) |
-| clock insertion delay | at most 3.5 ns | 1.45 to 3.21 ns at the slow corner on placement parasitics; not yet on extracted parasitics (open) | cts and `scripts/insertion_delay.tcl`, runs/clock_tree.rst, runs/placement.rst (b7287c5) |
-| global route | no overflow | 46,584 after 30 extra iterations (open) | runs/global_route.rst (b7287c5's placement) |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS -1.168 ns (ideal clocks); after the tree -0.284 ns setup, +0.037 ns hold; -2.428 ns on the overflowing global route (open) | place, cts and groute, runs/global_route.rst (026de6e) |
+| clock insertion delay | at most 3.5 ns | 1.41 to 3.51 ns after the tree on placement parasitics (9 ps over at the latest sink), 1.51 to 5.37 ns on the overflowing global route (open) | cts and groute logs (026de6e) |
+| global route | no overflow | 9,914 after 30 extra iterations (open) | runs/global_route.rst (026de6e) |
 | scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass (10,002 flops) on the clock tree database | `scripts/scan_shift`, runs/scan_and_reset.rst (b7287c5) |
 | no control output unknown after reset | four-state simulation | passes on the synthesized netlist and the clock tree database | `scripts/reset_sim`, runs/scan_and_reset.rst (b7287c5) |
 | static IR drop | 3% per rail | not run | |
@@ -64,8 +64,8 @@ Model and cases:
 
 ## Open items
 
-- Routing: the global route overflows (46,584 after 30 extra iterations on the placement with the write registers at the port-0 corners, two thirds of every channel track in use). Signals may use met1 to met4 only and every macro blocks all four, so the whole wiring must fit in the channels, gaps and strips. Even with no layer adjustment a legalized placement overflows by about 9,600, most of it over the macros. No placement or route setting tried freed enough tracks (runs/global_route.rst), so the channels of this outline do not hold this netlist's wiring. Detailed routing, fill, GDS, extraction, views, the RC correlation and margin rules, power, IR, DRC, LVS and `make signoff` have therefore not been run.
-- Clock insertion delay: 1.28 to 3.27 ns on placement parasitics with the designed tree, under the 3.5 ns limit with 0.23 ns to spare; it has not been measured on extracted parasitics.
+- Routing: the global route overflows (9,914 after 30 extra iterations with the row gaps thinned to 40% in global placement, 23,795 without). Signals may use met1 to met4 only and every macro blocks all four, so the whole wiring must fit in the channels, gaps and strips, and the vertical tracks of the row gaps run out (runs/global_route.rst). Holding lanes 0 to 2 below row B lowered it to 7,999 in a trial that is not yet in the flow. On an overflowing route the flow skips repair and antenna repair at global route (each change re-routes with the rip-up iterations, which ran for over an hour) and stops the detailed route after 2 iterations.
+- Timing: with the gaps thinned the placed slack is -1.168 ns, outside the placement goal of -0.625 ns, and the tree leaves the latest clk sink at 3.509 ns, 9 ps over the insertion limit. The overflowing global route detours clock and data nets, so insertion delay reaches 5.37 ns and setup -2.428 ns on its wires.
 - Size: 60,386 cells at four lanes against the requirements' estimate of about 38,000; the locked limits plan 76,000 (pending row `planned_cells`). The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
 - Mutants: the bars are met (26 of 30, 17 of 20) on the draw of the current RTL; the draw moved with the RTL's text, and the survivors are the same kinds that earlier draws left (runs/mutants.rst).
 - The SRAM macros have a typical Liberty view only, so every timing figure that involves them is an estimate, derated 10% each way.
