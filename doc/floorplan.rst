@@ -136,9 +136,11 @@ lane 3                                                     channel 2 east of ``l
 every other cell                                           channel 2 west of the bank3 pair
 =========================================================  =============================================================================================
 
-Each bank's 32 write data registers are held during global placement in a 60 um band beside its port-0 corner: in the gap west of the bank at the bottom of row A for the real banks and at the top of row B for the imaginary banks, and in the north strip for bank 3. Left free, they sat in the channel on the far side of the macro from their data pins.
+Each bank's 32 write data registers are held during the first global placement pass in a 60 um band beside its port-0 corner: in the gap west of the bank at the bottom of row A for the real banks and at the top of row B for the imaginary banks, and in the north strip for bank 3. Left free, they sat in the channel on the far side of the macro from their data pins.
 
 The synthesis keeps each instance a module of its own until mapping is done, so that every cell carries its unit's name and no register is shared between lanes. Fences were tried and dropped. The placer takes a region's bounding box as the fence and ignores the macros inside it, so a lane's L-shaped area cannot be expressed, and with single rectangles the channels alone are too small for a lane (about 146,000 um2 of padded cells against 128,000 um2 of channel). The target density is 0.60 with one site of padding on each side of every cell, which the placer raises to 0.72, the utilization of the free area.
+
+Global placement then runs a second pass from the first one's positions, without the regions, with partial placement blockages that fill the row gaps to at most 40%: the three gaps of each of rows A and B (above the write register bands) and the two gaps east of ``line1``. The north strip over the line buffers is blocked for cells in that pass. The gaps and that strip carry every crossing between the rows, and filled to the core's density by the lanes they ran out of vertical tracks (runs/global_route.rst). The blockages are removed after the pass, because the taps in the north strip would fail the legality check. The placer gives a region a negative utilization when partial blockages are present, which is why the regions and the blockages are in separate passes.
 
 Global placement is a stage of its own (``2_1_global.odb``), which stitches the scan chains and checks supplies and constraints. Repair and legalization follow in ``2_place.odb``. Repair puts wire buffers along nets that cross the macros, so legalization may move a cell up to 800 um sideways and 500 um vertically.
 

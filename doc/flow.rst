@@ -42,11 +42,11 @@ Stages
    * - ``groute``
      - ``flow/groute.tcl``
      - ``4_groute.odb``
-     - global route, repair on routed lengths, antenna diodes
+     - global route; repair on routed lengths and antenna diodes when it does not overflow
    * - ``route``
      - ``flow/droute.tcl``
      - ``5_route.odb``
-     - detailed route and antenna rounds
+     - detailed route; an antenna round when it is clean
    * - ``final``
      - ``flow/finish.tcl``, ``flow/stream.py``
      - ``6_final.odb``, ``6_final.gds``
@@ -104,7 +104,7 @@ Before routing, wire parasitics are estimated from ``flow/layer_rc.tcl``, which 
 
 The table is held to two rules on the routed block (requirement 4), which ``scripts/rc_correlation.tcl`` measures:
 
-* On each of met1 to met4, the wire capacitance from the global routes and the table is within 10% of the extracted capacitance on that layer. Extraction gives one capacitance for each net, so the extracted capacitance per um of each layer is fitted by least squares over all signal nets from their routed length on each layer (clock trunks with their wider spacing are left out).
+* On each of met1 to met4, the wire capacitance from the global routes and the table is within 10% of the extracted capacitance on that layer. Extraction gives one capacitance for each net, so the extracted capacitance per um of each layer is fitted by least squares over all signal nets from their routed length on each layer (nets with a non-default rule would be left out, and the flow gives none).
 * At the 200 endpoints with the worst extracted setup slack, the slack from the global-route estimate is within 500 ps of the extracted slack.
 
 The fitted capacitance per um is the value to put back into the table when a layer misses. Results are in the run records.
@@ -148,9 +148,9 @@ Repair and routing
 * Setup repair uses the ``place`` list and the stage's margin, and hold repair the ``hold`` list with a margin of 50 ps at the fast corner. Every repair sees both corners.
 * Setup repair at placement sizes cells, swaps pins and clones gates, but does not rebuffer. Rebuffering strung about 40 ``buf_1`` cells along one carry path at a single spot, and legalization spread them into a path 7 ns longer than the one that it had repaired.
 * ``conb_1`` gets one site of padding on each side before each legalization, because it breaks npc.2 beside some cells.
-* Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 45%, 35%, 10% and 10% on met1 to met4. They are set in the global-route stage, because the placer reads them too and would inflate the cells.
-* Antenna diodes are inserted after global routing with a ratio margin of 30%, and again after detailed routing, for up to three rounds, with a ratio margin of 10%.
-* Detailed routing runs on met1 to met4.
+* Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 10% and 5% on met1 and met2 and none above, and 30 extra iterations. Heavier reductions sent more nets straight over the macros, where there is no track. They are set in the global-route stage, because the placer reads them too and would inflate the cells.
+* The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths and antenna repair run only on a route without overflow: each of their changes re-routes with the rip-up iterations, and on an overflowing route antenna repair ran for over an hour in the router's search for nets near congested gcells.
+* With overflow left, detailed routing on met1 to met4 stops after 2 iterations. Antenna diodes are inserted after detailed routing with a ratio margin of 10%, followed by one more route, only when the route is clean.
 
 Finishing and views
 ===================
@@ -189,4 +189,4 @@ The stages run in order from ``make place``:
    make views
    make flow-checks      # insertion delay, RC correlation, margin rule
 
-Each stage has a content stamp in ``build/stamps/``, so it is rerun when the hash of its inputs changes. ``THREADS`` (default 8) sets the thread count. On eight threads global placement takes under a minute, the place stage about 20 minutes and the clock tree stage about 7. The global route stage has not yet converged on this design, and detailed routing has not been run. The three checks write ``insertion_delay.txt``, ``rc_correlation.txt`` and ``margin_check.txt`` beside the databases.
+Each stage has a content stamp in ``build/stamps/``, so it is rerun when the hash of its inputs changes. ``THREADS`` (default 8) sets the thread count. On eight threads global placement takes under a minute, the place stage about 20 minutes and the clock tree stage about 7. On the overflowing route of commit 026de6e's placement the global route stage took 11 minutes and the first detailed route iteration 27 minutes. The three checks write ``insertion_delay.txt``, ``rc_correlation.txt`` and ``margin_check.txt`` beside the databases.
