@@ -8,10 +8,11 @@ set_propagated_clock [all_clocks]
 set start [clock seconds]
 
 # DETAILED ROUTE
-# The route stops after 2 iterations while the global route overflows: on
-# this block the first iteration alone took 27 minutes on 8 threads and left
-# 141,238 violations, which later iterations cannot clear without tracks.
-# What is left stands in the violation count.
+# The route stops after iteration 2, the third, while the global route
+# overflows: on this block each iteration took 22 to 24 minutes on 8
+# threads and the violations fell only from 199,941 to 159,254, which later
+# iterations cannot clear without tracks. What is left stands in the
+# violation count.
 set route_options [list -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log \
   -droute_end_iter 2 -verbose 1]
 detailed_route {*}$route_options
