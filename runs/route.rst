@@ -35,7 +35,7 @@ Timing on extracted parasitics (the flow's own OpenRCX extraction, ``final`` rep
 Sign-off
 ========
 
-``signoff run signoff/autofocus.toml`` on this database, every group. The deck checks (``drc``, ``lvs``) and ``rtl`` had not finished when this record was written.
+``signoff run signoff/autofocus.toml`` on this database, every group, took 20 minutes and ended ``SIGNOFF FAIL autofocus (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record``.
 
 ==============  ======  ==============================================================================
 Check           Result  Figure
@@ -46,6 +46,7 @@ coverage        pass
 mutants         pass
 size            pass    against the locked 76,000 cells
 equiv           pass    final netlist against the synthesized one
+rtl             pass    final netlist against the RTL
 structure       pass
 crossings       pass
 placement       pass
@@ -63,6 +64,9 @@ electrical      fail    1,646 pins over the slew limit at ss (an SRAM ``web0`` a
 slack           fail    setup -1.719 ns (12 of 20,602 endpoints); hold -0.635 ns at ss (108), -0.417 ns at ff (333); removal -0.201 ns
 clocks          fail    port skew 1.446 ns at ``clk`` port registers (limit 0.5); clock slew 1.0 ns at tt
 routing         fail    rule markers on every layer (11,959 met1 spacing), 1,467 shorts, wires into the SRAMs' inner met1
+drc             fail    20 of 23 rule items, among them 18,060 m1.2 and 5,929 m2.2 spacing markers
+lvs             fail    1,467 shorts; wires touch the SRAMs' inner met1 at 26,751 places
+record          fail    no runs/signoff.csv yet
 ==============  ======  ==============================================================================
 
 The project's own checks on the same database:

@@ -6,7 +6,7 @@
 
 The picture is the legalized placement of commit b7287c5 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png, and the route demand of the current placement, with the row gaps left to routing, in runs/route_demand_gaps.png.
 
-**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). The RTL, testbench, model and the flow through placement and the clock tree are in place and run, and the routing stages run on an overflowing global route. The global route still overflows (9,914 on commit 026de6e's placement, runs/global_route.rst), and so the detailed route cannot be clean. The timing and repair figures after the tree therefore rest on overflowing routes. Every open item is listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). The RTL, testbench, model and the flow through placement and the clock tree are in place and run, and every stage has run to GDS with `signoff run` over the result (runs/route.rst). The global route still overflows (9,914 on commit 026de6e's placement, runs/global_route.rst), so the detailed route is not clean: `signoff run` ends in SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks, electrical and record failing, and 22 checks passing (among them bench and gatesim on the final netlist, equiv, rtl, crossings, power and IR). `make signoff` has not yet run end to end from a clean checkout; the routed run was made stage by stage on the commits that runs/route.rst names. Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,10 +24,12 @@ The picture is the legalized placement of commit b7287c5 (`scripts/unit_map`): m
 | core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS -1.168 ns (ideal clocks); after the tree -0.284 ns setup, +0.037 ns hold; -2.428 ns on the overflowing global route (open) | place, cts and groute, runs/global_route.rst (026de6e) |
 | clock insertion delay | at most 3.5 ns | 1.41 to 3.51 ns after the tree on placement parasitics (9 ps over at the latest sink), 1.51 to 5.37 ns on the overflowing global route (open) | cts and groute logs (026de6e) |
 | global route | no overflow | 9,914 after 30 extra iterations (open) | runs/global_route.rst (026de6e) |
-| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass (10,002 flops) on the clock tree database | `scripts/scan_shift`, runs/scan_and_reset.rst (b7287c5) |
-| no control output unknown after reset | four-state simulation | passes on the synthesized netlist and the clock tree database | `scripts/reset_sim`, runs/scan_and_reset.rst (b7287c5) |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final database | `scripts/scan_shift`, runs/route.rst (9913bdd) |
+| no control output unknown after reset | four-state simulation | passes on the final database | `scripts/reset_sim`, runs/route.rst (9913bdd) |
+| static IR drop | 3% per rail | 0.83% on vccd1, 1.62% on vssd1 at 157 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, runs/route.rst (9913bdd, overflowing route) |
+| DRC, LVS, antennas | clean | fail on the overflowing route: 159,254 router violations, 1,467 shorts, 928 antenna nets (open) | signoff `routing`, `drc`, `lvs`, `antenna`, runs/route.rst (9913bdd) |
+| timing on extracted parasitics | setup and hold met in every mode | setup -1.719 ns, hold -0.635 ns (ss) and -0.417 ns (ff); insertion delay up to 4.970 ns (open) | signoff `slack`, `scripts/insertion_delay.tcl`, runs/route.rst (9913bdd) |
+| requirements 4 and 5 | RC table within 10% and 500 ps; no endpoint lost after the tree | fail on the overflowing route: capacitance 26 to 69% high, slack up to 3.04 ns apart; 12 endpoints lost (open) | `scripts/rc_correlation.tcl`, `scripts/margin_check.tcl`, runs/route.rst (9913bdd) |
 
 ## Layout of the repository
 
