@@ -317,3 +317,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - global_route.rst
+   * - first routed block, overflowing route, three detailed-route iterations
+     - 1f784e3 (route), 9913bdd (final)
+     - GDS and signoff run (SIGNOFF FAIL)
+     - -1.719 (extracted)
+     - -6.698
+     - -0.635 (ss), -0.417 (ff)
+     - 9,837
+     - 159,254 router violations
+     - \-
+     - route.rst
