@@ -91,10 +91,12 @@ include flow/stages.mk
 # SIGN-OFF
 # The whole run: every stage to GDS and the views, signoff in every mode and
 # corner, then the project's own checks. Every check runs even when an
-# earlier one fails, and the target fails if any did.
+# earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -171,10 +171,16 @@ hold_registers write_imag_3 ${lane_prefix}write_imag_data [expr {$imag_x0 - 5000
 # One site of padding on each side leaves room for repair buffers.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
+
+# The fenced and held cells keep their places through the second pass, in
+# which the regions are gone. Left free there, config_ring drifted 1.8 mm
+# west of the ring pins, and ring_dout missed its budget by 1.168 ns.
+set kept_cells [$ring_group getInsts]
 odb::dbGroup_destroy $ring_group
 odb::dbRegion_destroy $ring_region
 foreach held $held_groups {
   lassign $held group region
+  lappend kept_cells {*}[$group getInsts]
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
@@ -213,10 +219,17 @@ puts "global: [llength $gap_blockages] gap blockages at $gap_density%"
 # routing. Its taps stay, so the blockage goes with the others.
 set strip_blockage [odb::dbBlockage_create $block $core_x0 $line1_y1 [expr {$line1_x1 + 20000}] $core_y1]
 
+foreach inst $kept_cells {
+  $inst setPlacementStatus FIRM
+}
 global_placement -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
 foreach blockage [concat $gap_blockages [list $strip_blockage]] {
   odb::dbBlockage_destroy $blockage
 }
+foreach inst $kept_cells {
+  $inst setPlacementStatus PLACED
+}
+puts "global: [llength $kept_cells] fenced and held cells kept in place in the second pass"
 
 # A placement that diverged leaves cells piled on the macros, and repair and
 # legalization then take hours, so such a run stops here.
