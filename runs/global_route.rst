@@ -168,3 +168,64 @@ The first route of the tree of commit 05a49b0's placement gives the same overflo
    [INFO GRT-0015] Inserted 3337 diodes.
 
 A stack trace of the process showed it in ``GlobalRouter::updateDirtyRoutes`` under ``repairAntennas``, in ``FastRouteCore::getCongestionNets``, which looks up the nets near each congested gcell. The antenna repair now runs only on a route without overflow, both before and after the detailed route, and the antenna check stands as an open item until then.
+
+Fences kept through the second pass
+===================================
+
+The placed slack of -1.168 ns after the gap blockages was not a path through the gaps. The report of that placement has two violating endpoints, and the worst is the ring output:
+
+.. code-block:: text
+
+   Startpoint: u_config_ring.ring_dout$_DFF_NN0_ (falling edge-triggered flip-flop clocked by ring_clk)
+   Endpoint: ring_dout (output port clocked by ring_clk)
+        1.068   26.068 ^ u_config_ring.ring_dout$_DFF_NN0_/Q (sky130_fd_sc_hd__sdfrtn_1)
+        ...     seven wire buffers (buf_8 to buf_16)
+                28.293 ^ ring_dout (out)
+              -22.500   27.125   output external delay
+                        -1.168   slack (VIOLATED)
+
+The second global placement pass runs without regions, so the ``config_ring`` fence was gone there, and the unit drifted to x = 11 to 598 um, while the ring pins sit at x = 2,340 um. The fenced ring cells and the held write registers are now fixed (FIRM) during the second pass and freed after it. The same flow on 4 threads then gives (worktree run of commit eaa0b1e's global placement):
+
+=========================================  ===========  ===========
+Figure                                     Before       After
+=========================================  ===========  ===========
+placed WNS (ns)                            -1.168       -0.338
+worst placed endpoint                      ``ring_dout``  ``u_ingest.port_ready`` from ``phase_tready``
+WNS after the tree (ns)                    -0.284       -0.490
+clk insertion delay after the tree (ns)    1.407-3.509  1.779-3.306
+global route overflow                      9,914        9,390
+global route wire (m)                      7.06         7.22
+=========================================  ===========  ===========
+
+The placement goal of -0.625 ns is met. The remaining placed violation is the phase stream's ready, which enters at the east edge and ends in ``ingest`` at the west edge, 2.5 mm away, within the half cycle that its input delay leaves.
+
+Trials on the channels
+======================
+
+Each trial below was judged at global route with the flow's 30 extra iterations, 4 threads, except the last, which was a route of the committed tree with a longer rip-up. None of them is in the flow.
+
+================================================================================  ========  ========  =========  =========
+Trial                                                                             Overflow  Wire (m)  Placed     Tree
+                                                                                                      WNS (ns)   WNS (ns)
+================================================================================  ========  ========  =========  =========
+lanes 0 to 2 each in an inclusive region over its bank column, phase units in     \-        \-        \-         \-
+the east strip (first pass)
+same, lane 3 in channel 2 and the north strip as well                             15,534    7.78      -1.820     -0.951
+lanes 0 to 2 in their columns, phase units in the east strip, channel 1 given     8,503     7.05      -2.142     -1.127
+58% of the height of channels 1 and 2 (row B 13.8 um higher)
+same, with the ring and write registers fixed in the second pass (2 threads)     13,237    7.57      -0.199     -0.186
+flow of commit f7dbb3a, 100 extra iterations instead of 30 (50 minutes)           8,477     7.10      \-         \-
+================================================================================  ========  ========  =========  =========
+
+The first trial stopped in the first pass with the placer's divergence error, twice (before and after the fence fix):
+
+.. code-block:: text
+
+   [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.147636, HPWL increase: 25.6092%.
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,...
+
+The placer takes a region's bounding box as its area, macros included, so it read each lane column as 17.7% full while the cells could only use the channel and the gap, and the phase units' region (the east strip) was 76.7% full. The region for lane 3 made things worse, because lane 3's area in channel 2 is too small for it, and its cells went round ``bank3_imag`` through the north strip. The third trial ran before the fence fix above, so its slack is that of the drifting ring.
+
+The channel trial gave 8,503 with the ring drifting and 13,237 with the ring held, although the two placements differ only in the 604 cells fixed in the second pass, so a difference of a third between such trials is within the spread of the placer and router, and only large changes can be read from single runs. An area-oriented ABC mapping (``&nf -p -a`` in place of the delay mapping and sizing) gives 519,025 um2 of cells against 537,697 um2, 3.5% less, so synthesis settings do not shrink the wiring enough either.
+
+Between 89% and 92% of the overflow of every trial lies over the macros, and it comes from about 150 to 180 nets that the router takes across a macro because the channel or gap beside it is full. Neither the placement changes nor a longer rip-up lower the overflow by more than a fifth. The router's capacity is also optimistic: met1 is counted at 90% of its tracks, although the cells use much of it, and the detailed router left 18,060 met1 spacing faults on the earlier route. We conclude that the placement cannot clear the route in this floorplan. The wiring of the channels, gaps and strips needs about 7 m at the demand of this netlist (5.65 m with no capacity limit), against some 1.45 million gcell edges of capacity at 55 to 58% average use, with the crossings of rows B and C held to the 60 to 100 um gaps. A route without overflow needs either less wire, such as a smaller netlist, or more channel area, which is a change to the floorplan of the plan.

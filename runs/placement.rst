@@ -227,3 +227,28 @@ global route overflow (30 extra)    54,059           46,584
 ==================================  ===============  ===============
 
 The placed slack stays inside the goal of -0.625 ns, and the tree stage ends with setup met. The overflow figure with the registers held was measured on the same netlist from a copy of the stage script (commit 8cb8476's netlist, ``2_place`` without a tree), the same way as the figure without.
+
+Gap blockages and the ring fence
+================================
+
+The second global placement pass with the row gaps at 40% (runs/global_route.rst) moved the placed slack from -0.180 ns to -1.168 ns. The cause was not the gaps: that pass runs without regions, and ``config_ring`` left its fence and drifted to the west corner, so ``ring_dout`` crossed the die through seven wire buffers. The fenced ring cells and the held write registers are now fixed in place during the second pass. The figures below are from the release run of commit eaa0b1e (``make signoff`` from a clean clone, 10 threads), and a 4-thread run of the same commit gave the same figures.
+
+.. code-block:: text
+
+   place: 150 of 60376 cells on macros after global placement
+   place: worst setup slack -0.338 ns, total -0.338 ns
+   cts: clk slow sinks 9930 insertion delay 1.779 to 3.306 ns, spread 1.527 ns
+   cts: worst setup slack -0.490 ns, total -0.490 ns
+
+======================  ==========================================================  =========
+Path group              Worst path at placement                                     Slack (ns)
+======================  ==========================================================  =========
+``clk``                 ``u_ingest.dropping`` to ``u_ingest.port_ready``             -0.338
+``ring_clk``            ``u_config_ring.ring_dout`` to the ``ring_dout`` port        +1.116
+crossings (max delay)   ``u_config_ring.status_held[5]`` to ``status_ring[5]``       +9.657
+reset recovery          ``u_core_reset.stages[1]`` to ``lane[2].u_lane.folded[29]``  +7.489
+======================  ==========================================================  =========
+
+The only violating endpoint is the port-ready register of ``ingest``. Two gates of its path (``u_ingest.cell695`` and ``cell696``) are placed in the north-east corner at x = 2,502 um, beside the fenced ``config_ring``, while the rest of ``ingest`` sits in the west strip, so the path runs along the north strip through 13 wire buffers and back through 5 more. Why the placer pulls them there was not traced. The slack is inside the goal of -0.625 ns at placement, and the tree stage ends at -0.490 ns on that path. Placement picture (``scripts/unit_map``, commit eaa0b1e):
+
+.. image:: placement.png
