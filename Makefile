@@ -23,6 +23,10 @@ export THREADS
 .PHONY: all tech synth floorplan global place signoff own-checks check-scan check-reset ci-global place-report ci ci-signoff check-floorplan check-modes clean FORCE
 all: place-report
 
+# A stage that stops on an error leaves no target behind, so the next run
+# repeats it instead of taking the partial result as up to date.
+.DELETE_ON_ERROR:
+
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is
 # redone when the content of its inputs changes and not when their time does.
