@@ -127,16 +127,16 @@ Three changes took the designed tree under the limit (each judged right after th
 * A clock gate with more than 32 flops is copied, and each copy takes a group of its flops and sits at the group's centre, with the same enable and test enable. This splits the sequencer's ``arrival`` gate (256 flops) into eight and each lane's result gate (64) into two, 11 copies in all, and every gate then drives its flops directly.
 * The taps of row C's west strip and read gap had hung on the far-west station of channel 2, which drove 23 loads (0.74 pF, 0.83 ns). They now have a station of their own at the read gap's mouth, fed from the channel 2 junction.
 
-=============================================  =========  =========  ==========
-Tree, slow corner, before repair               max (ns)   over 3.5   buffers
-=============================================  =========  =========  ==========
+==============================================  =========  =========  ==========
+Tree, slow corner, before repair                max (ns)   over 3.5   buffers
+==============================================  =========  =========  ==========
 designed trunk, leaf trees by the tree builder  4.109      870        -
-clkbuf_16 leaves of at most 32 flops            4.141      933        -
-gate copies of at most 32 flops                 3.863      804        -
-both, ``clkbuf_8`` leaves                       3.568      22         -
-both, ``clkbuf_16`` leaves                      3.498      0          -
-and the row C station                           3.264      0          -
-=============================================  =========  =========  ==========
+clkbuf_16 leaves of at most 32 flops             4.141      933        -
+gate copies of at most 32 flops                  3.863      804        -
+both, ``clkbuf_8`` leaves                        3.568      22         -
+both, ``clkbuf_16`` leaves                       3.498      0          -
+and the row C station                            3.264      0          -
+==============================================  =========  =========  ==========
 
 Two other changes made it worse and were dropped: a separate driver for each station's gates (3.681 ns, the gates' branch gained a hop) and feeding the far-west station straight from the port (3.546 ns, the port's load slowed every branch). Clusters of 50 within 150 um and a tap pitch of 180 um under the tree builder's leaves changed nothing (4.140 and 4.141 ns).
 

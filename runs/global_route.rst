@@ -138,15 +138,15 @@ Gaps left to routing
 
 Global placement now runs twice. The first pass is the seeded one with the register and ring regions. The second starts from its result with partial placement blockages over the row gaps and without the regions, because the placer gives a region a negative utilization when partial blockages are present (GPL-0019, then GPL-0304 divergence). Each run below was judged at global route on its own tree, built on 4 threads:
 
-=============================================================  ========  =======  =========  ========  =========
-Run                                                            Overflow  Wire     Nets over  Placed    Tree
-                                                                         (m)      macros     WNS (ns)  WNS (ns)
-=============================================================  ========  =======  =========  ========  =========
-no blockage (7da1ba6)                                          23,795    7.91     396        -0.180    +0.269
-gaps of rows A and B and the two gaps east of ``line1``, 50%   15,706    7.17     285        -1.111    -0.174
-same at 40%, north strip over the line buffers kept free       9,914     7.06     184        -1.168    -0.284
+==============================================================  ========  =======  =========  ========  =========
+Run                                                             Overflow  Wire     Nets over  Placed    Tree
+                                                                          (m)      macros     WNS (ns)  WNS (ns)
+==============================================================  ========  =======  =========  ========  =========
+no blockage (7da1ba6)                                           23,795    7.91     396        -0.180    +0.269
+gaps of rows A and B and the two gaps east of ``line1``, 50%    15,706    7.17     285        -1.111    -0.174
+same at 40%, north strip over the line buffers kept free        9,914     7.06     184        -1.168    -0.284
 same, and lanes 0 to 2 held below the top of row B (not taken)  7,999     \-       149        -1.237    -0.214
-=============================================================  ========  =======  =========  ========  =========
+==============================================================  ========  =======  =========  ========  =========
 
 The last row held each of lanes 0 to 2 in an inclusive region from the south edge to the top of row B during the first pass. It lowers the overflow by another fifth, and was measured too late to enter the routed run, so it is not in the flow. With the gaps at 40% row A has no crossing left, and the remaining routes over the macros are those of lanes 0 and 1 over their imaginary banks (83 nets) and of lane 3 over ``bank3_imag`` (45). The lanes 0 and 1 still spill into channel 2 above row B.
 
@@ -186,36 +186,34 @@ The placed slack of -1.168 ns after the gap blockages was not a path through the
 
 The second global placement pass runs without regions, so the ``config_ring`` fence was gone there, and the unit drifted to x = 11 to 598 um, while the ring pins sit at x = 2,340 um. The fenced ring cells and the held write registers are now fixed (FIRM) during the second pass and freed after it. The same flow on 4 threads then gives (worktree run of commit eaa0b1e's global placement):
 
-=========================================  ===========  ===========
-Figure                                     Before       After
-=========================================  ===========  ===========
-placed WNS (ns)                            -1.168       -0.338
-worst placed endpoint                      ``ring_dout``  ``u_ingest.port_ready`` from ``phase_tready``
-WNS after the tree (ns)                    -0.284       -0.490
-clk insertion delay after the tree (ns)    1.407-3.509  1.779-3.306
-global route overflow                      9,914        9,390
-global route wire (m)                      7.06         7.22
-=========================================  ===========  ===========
+=========================================  ==============  ===========
+Figure                                     Before          After
+=========================================  ==============  ===========
+placed WNS (ns)                            -1.168          -0.338
+worst placed endpoint                      ``ring_dout``   ``u_ingest.port_ready``
+WNS after the tree (ns)                    -0.284          -0.490
+clk insertion delay after the tree (ns)    1.407-3.509     1.779-3.306
+global route overflow                      9,914           9,390
+global route wire (m)                      7.06            7.22
+=========================================  ==============  ===========
 
-The placement goal of -0.625 ns is met. The remaining placed violation is the phase stream's ready, which enters at the east edge and ends in ``ingest`` at the west edge, 2.5 mm away, within the half cycle that its input delay leaves.
+The placement goal of -0.625 ns is met. The remaining placed violation is the port-ready register of ``ingest`` (runs/placement.rst).
 
 Trials on the channels
 ======================
 
 Each trial below was judged at global route with the flow's 30 extra iterations, 4 threads, except the last, which was a route of the committed tree with a longer rip-up. None of them is in the flow.
 
-================================================================================  ========  ========  =========  =========
-Trial                                                                             Overflow  Wire (m)  Placed     Tree
-                                                                                                      WNS (ns)   WNS (ns)
-================================================================================  ========  ========  =========  =========
-lanes 0 to 2 each in an inclusive region over its bank column, phase units in     \-        \-        \-         \-
-the east strip (first pass)
-same, lane 3 in channel 2 and the north strip as well                             15,534    7.78      -1.820     -0.951
-lanes 0 to 2 in their columns, phase units in the east strip, channel 1 given     8,503     7.05      -2.142     -1.127
-58% of the height of channels 1 and 2 (row B 13.8 um higher)
-same, with the ring and write registers fixed in the second pass (2 threads)     13,237    7.57      -0.199     -0.186
-flow of commit f7dbb3a, 100 extra iterations instead of 30 (50 minutes)           8,477     7.10      \-         \-
-================================================================================  ========  ========  =========  =========
+==================================================================================  ========  ========  =========  =========
+Trial                                                                               Overflow  Wire (m)  Placed     Tree
+                                                                                                        WNS (ns)   WNS (ns)
+==================================================================================  ========  ========  =========  =========
+lanes 0 to 2 in regions over their bank columns, phase units in the east strip      \-        \-        \-         \-
+same, lane 3 in channel 2 and the north strip as well                               15,534    7.78      -1.820     -0.951
+lanes 0 to 2 in their columns, phase units east, channel 1 at 58% (row B +13.8 um)  8,503     7.05      -2.142     -1.127
+same, ring and write registers fixed in the second pass (2 threads)                 13,237    7.57      -0.199     -0.186
+flow of commit f7dbb3a, 100 extra iterations instead of 30 (50 minutes)             8,477     7.10      \-         \-
+==================================================================================  ========  ========  =========  =========
 
 The first trial stopped in the first pass with the placer's divergence error, twice (before and after the fence fix):
 

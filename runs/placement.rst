@@ -240,14 +240,14 @@ The second global placement pass with the row gaps at 40% (runs/global_route.rst
    cts: clk slow sinks 9930 insertion delay 1.779 to 3.306 ns, spread 1.527 ns
    cts: worst setup slack -0.490 ns, total -0.490 ns
 
-======================  ==========================================================  =========
-Path group              Worst path at placement                                     Slack (ns)
-======================  ==========================================================  =========
-``clk``                 ``u_ingest.dropping`` to ``u_ingest.port_ready``             -0.338
-``ring_clk``            ``u_config_ring.ring_dout`` to the ``ring_dout`` port        +1.116
-crossings (max delay)   ``u_config_ring.status_held[5]`` to ``status_ring[5]``       +9.657
-reset recovery          ``u_core_reset.stages[1]`` to ``lane[2].u_lane.folded[29]``  +7.489
-======================  ==========================================================  =========
+======================  ===========================================================  ==========
+Path group              Worst path at placement                                      Slack (ns)
+======================  ===========================================================  ==========
+``clk``                 ``u_ingest.dropping`` to ``u_ingest.port_ready``              -0.338
+``ring_clk``            ``u_config_ring.ring_dout`` to the ``ring_dout`` port         +1.116
+crossings (max delay)   ``u_config_ring.status_held[5]`` to ``status_ring[5]``        +9.657
+reset recovery          ``u_core_reset.stages[1]`` to ``lane[2].u_lane.folded[29]``   +7.489
+======================  ===========================================================  ==========
 
 The only violating endpoint is the port-ready register of ``ingest``. Two gates of its path (``u_ingest.cell695`` and ``cell696``) are placed in the north-east corner at x = 2,502 um, beside the fenced ``config_ring``, while the rest of ``ingest`` sits in the west strip, so the path runs along the north strip through 13 wire buffers and back through 5 more. Why the placer pulls them there was not traced. The slack is inside the goal of -0.625 ns at placement, and the tree stage ends at -0.490 ns on that path. Placement picture (``scripts/unit_map``, commit eaa0b1e):
 

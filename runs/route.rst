@@ -71,15 +71,15 @@ record          fail    no runs/signoff.csv yet
 
 The project's own checks on the same database:
 
-=====================  ======  =======================================================================
-Check                  Result  Figure
-=====================  ======  =======================================================================
-insertion delay        fail    worst sink 4.970 ns (``ring_clk``), worst macro clock pin 4.648 ns, 3,336 sinks over 3.5 ns
-RC correlation (req 4) fail    layer capacitance from global routes off by 36% on met1, 69% on met2, 26% on met4; slack up to 3.04 ns apart at the 200 worst endpoints
-margin rule (req 5)    fail    12 endpoints met the tree margin and fail when extracted; the largest loss from the tree to extraction is 3.93 ns
-scan shift             pass    8 of 8 chains on ``6_final.odb``
-four-state reset       pass    on ``6_final.odb``
-=====================  ======  =======================================================================
+======================  ======  =======================================================================
+Check                   Result  Figure
+======================  ======  =======================================================================
+insertion delay         fail    worst sink 4.970 ns (``ring_clk``), worst macro clock pin 4.648 ns, 3,336 sinks over 3.5 ns
+RC correlation (req 4)  fail    layer capacitance from global routes off by 36% on met1, 69% on met2, 26% on met4; slack up to 3.04 ns apart at the 200 worst endpoints
+margin rule (req 5)     fail    12 endpoints met the tree margin and fail when extracted; the largest loss from the tree to extraction is 3.93 ns
+scan shift              pass    8 of 8 chains on ``6_final.odb``
+four-state reset        pass    on ``6_final.odb``
+======================  ======  =======================================================================
 
 Diagnosis
 =========

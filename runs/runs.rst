@@ -327,3 +327,33 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 159,254 router violations
      - \-
      - route.rst
+   * - ring and write registers fixed in the second placement pass
+     - eaa0b1e
+     - global route, 30 extra iterations
+     - -0.338 (placed), -0.490 (tree)
+     - -0.490 (tree)
+     - +0.039 (tree)
+     - 9,390
+     - \-
+     - 710,181 (placed, with taps)
+     - placement.rst, global_route.rst
+   * - lane column regions, channel 1 at 58% of channels 1 and 2 (trials, not taken)
+     - worktree copies of f7dbb3a and eaa0b1e
+     - global route, 30 extra iterations
+     - -0.199 to -2.142 (placed)
+     - \-
+     - \-
+     - 8,503 to 15,534
+     - \-
+     - \-
+     - global_route.rst
+   * - release run, ``make signoff`` from a clean clone
+     - eaa0b1e (to the route), 258e6b4 (final, views, signoff)
+     - GDS and signoff run (SIGNOFF FAIL, 22 checks pass)
+     - -9.101 (extracted)
+     - -595.905
+     - -2.088 (ss), -0.916 (ff)
+     - 9,390
+     - 163,053 router violations
+     - 703,173 (signoff)
+     - release.rst

@@ -1,0 +1,96 @@
+==============================================
+Release run from a clean clone, commit eaa0b1e
+==============================================
+
+``make signoff`` was run from a fresh clone of commit eaa0b1e with an empty build folder, on 10 threads (``make signoff THREADS=10 SIGNOFF_ARGS=--record``). It went from the technology set-up and synthesis through the detailed route and the final stage in 102 minutes, and stopped there after the GDS was written:
+
+.. code-block:: text
+
+   final: worst setup slack -9.101 ns, total -595.905 ns
+   stream: wrote .../6_final.gds with 530 cells
+   Error: finish.tcl, 48 final: 996 nets break the antenna rules
+
+The final stage stopped on its own antenna count, so sign-off never ran. Commit 258e6b4 made the stage print that count with its report and leave the judgment to signoff's antenna check, and added ``.DELETE_ON_ERROR`` to the Makefile, because the failed stage's GDS would otherwise have counted as up to date in the next run. The clone was updated to 258e6b4 and the same command run again. The content stamps of every earlier stage were unchanged, so only the final stage ran again, followed by the views, signoff (48 minutes with the own checks) and the project's own checks. Every figure below comes from that clone.
+
+Stages
+======
+
+==============  ==============================================================================================
+Stage           Figures
+==============  ==============================================================================================
+synthesis       60,376 cells, 537,697 um2
+global place    150 of 60,376 cells on macros before legalization, 604 fenced and held cells kept in the second pass
+place           setup -0.338 ns (ideal clocks), 710,181 um2 with taps (59.5% of the free area)
+clock tree      setup -0.490 ns, hold +0.039 ns; clk insertion 1.779 to 3.306 ns at ss
+global route    overflow 9,390 (7.22 m); setup -6.696 ns, hold -2.313 ns at ss; clk insertion 2.555 to 7.195 ns
+detailed route  3 iterations: 205,887, 173,940 and 163,053 violations, 24 minutes each; 5.51 m of wire
+final           setup -9.101 ns, hold -2.333 ns at ss and -0.956 ns at ff (flow's extraction); 996 antenna nets
+==============  ==============================================================================================
+
+The global route skipped repair and antenna repair, as the flow does while it overflows. The router's table after the last iteration:
+
+.. code-block:: text
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing        749      0     11      0     18      0      1      0
+   Metal Spacing        0  18237      0   5985      0   3033      0    771
+   Short                0  95022     58  29804     13   7105     15   2044
+
+.. image:: release_route.png
+
+Sign-off
+========
+
+``signoff run signoff/autofocus.toml --record`` ended in ``SIGNOFF FAIL ... 22 passed; failed: record; open: routing, antenna, drc, lvs, slack, clocks, electrical``. The record check failed only because ``signoff/pending`` still had a row for it, which the run's own record made stale; the row has been removed, and the run's figures are in ``runs/signoff.csv``.
+
+==============  ======  ============================================================================================
+Check           Result  Figure
+==============  ======  ============================================================================================
+lock, design    pass    locked limits equal, design description complete
+size            pass    60,376 cells against the locked 76,000
+bench, gatesim  pass    12 runs on RTL, gate simulation on the final netlist
+equiv, rtl      pass    synthesized and final netlists against the RTL
+structure       pass
+crossings       pass
+coverage        pass
+mutants         pass    26 of 30 and 17 of 20 in control logic caught
+placement       pass
+macros, grid    pass    every macro on vccd1 and vssd1
+power, ir       pass    157.7 mW; static drop 0.76% on vccd1 and 1.28% on vssd1 (limit 3%)
+parasitics      pass
+corners, sdc    pass
+exceptions      pass    8 exceptions over 2,930 endpoints, each with its reason
+constrained     pass
+goals           pass    520 cycles a line (at most 546)
+routing         open    1,441 shorts and 163,053 router violations; met1 spacing 12,054 in signoff's reading
+antenna         open    996 nets
+drc             open    19 of 22 rule items fail, among them 18,394 m1.2, 6,166 m2.2 and 829 ct.2
+lvs             open    1,441 shorts; wires touching the SRAMs' inner met1 at 21,792 places
+slack           open    setup -9.101 ns at ss (200 of 20,602 endpoints), hold -2.088 ns at ss and -0.916 ns at ff
+clocks          open    port skew 2.967 ns at the clk port registers (limit 0.5), clock slew 849 ps at tt
+electrical      open    1,854 slew and 200 capacitance misses at ss, worst an SRAM ``wmask0`` at 39.4 ns
+record          fail    stale pending row (removed)
+==============  ======  ============================================================================================
+
+The project's own checks (``make own-checks``) on the same build:
+
+=====================  ======  =========================================================================================
+Check                  Result  Figure
+=====================  ======  =========================================================================================
+insertion delay        fail    worst sink 6.725 ns (``line0`` clock pin), 3,590 of 10,022 sinks over 3.5 ns
+RC correlation (4)     fail    capacitance from the global route +40.6% met1, +62.0% met2, +12.3% met3, +23.1% met4; slack up to 2.821 ns apart at the 200 worst endpoints
+margin rule (5)        fail    201 endpoints met the tree margin of 0.250 ns and fail when extracted, up to 12.544 ns lost
+scan shift             pass    8 chains on the final netlist
+four-state reset       pass    synthesized and final netlists
+floorplan targets      fail    16 items, all of them scan chains: the script followed each chain only from a flop's Q
+                               straight to the next SCD, and repair puts buffers on the scan nets after global placement
+=====================  ======  =========================================================================================
+
+The floorplan script now follows a chain through buffers, in the commit that adds this record. Run again on this build's ``2_place.odb`` and ``2_1_global.odb`` it passes every item (1,415 and 92 flops on chains 0 and 7), and on a copy of ``2_place.odb`` with one scan input cut it fails chain 2 and 581 flops off any chain.
+
+Diagnosis
+=========
+
+Every open figure follows from the global route's overflow, as in the earlier routed run (runs/route.rst). This run is worse in timing: the clock nets take longer detours (insertion up to 7.2 ns on the global route against 5.4 ns before), and the skew between clock branches makes most of the setup and hold misses. The placement meets its goal and the tree meets the insertion limit, so the loss happens entirely in routing. runs/global_route.rst explains why the channels of this floorplan cannot hold the wiring, and what was tried.
+
+Not run: the ECO stage (``make eco``), since a timing ECO on a route with 163,053 violations would be routed again by the same overflowing guides.
