@@ -41,7 +41,7 @@ The global route skipped repair and antenna repair, as the flow does while it ov
 Sign-off
 ========
 
-``signoff run signoff/autofocus.toml --record`` ended in ``SIGNOFF FAIL ... 22 passed; failed: record; open: routing, antenna, drc, lvs, slack, clocks, electrical``. The record check failed only because ``signoff/pending`` still had a row for it, which the run's own record made stale; the row has been removed, and the run's figures are in ``runs/signoff.csv``.
+``signoff run signoff/autofocus.toml --record`` ended in ``SIGNOFF FAIL ... 22 passed; failed: record; open: routing, antenna, drc, lvs, slack, clocks, electrical``. The record check failed only because ``signoff/pending`` still had a row for it, which the run's own record made stale; the row has been removed, and the run's figures are in ``runs/signoff.csv``. A second ``signoff run`` on the same build at commit 5628c96, with that row gone, ended in ``SIGNOFF OPEN autofocus (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical``, with the record check passing its 18 items against ``runs/signoff.csv``.
 
 ==============  ======  ============================================================================================
 Check           Result  Figure

@@ -6,7 +6,7 @@
 
 The picture is the legalized placement of commit eaa0b1e (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png, and the routed layout of the release run in runs/release_route.png.
 
-**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). `make signoff` has run from a clean clone (runs/release.rst: commit eaa0b1e to the detailed route, then 258e6b4, which changed only the final stage, for the final stage, the views, `signoff` and the own checks). The placement meets its timing goal and the clock tree its insertion limit, but the global route overflows (9,390), so the detailed route is not clean and `signoff` ends in SIGNOFF FAIL with 22 checks passing and routing, antenna, drc, lvs, slack, clocks and electrical open, each listed in `signoff/pending`. The verdict is FAIL rather than OPEN because the pending list still held a row for the record check, which that run's own record made stale and which has since been removed. The run's figures are recorded in `runs/signoff.csv`. Of the own checks, scan shift and the four-state reset pass, insertion delay, RC correlation and the margin rule fail on the overflowing route, and the floorplan check failed on scan chains with repair buffers in them; the script now follows chains through buffers and passes on that build's placement. The placement trials in runs/global_route.rst show that the channels of the plan's floorplan do not hold this netlist's wiring on met1 to met4, so a clean route needs a change to the floorplan.
+**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). `make signoff` has run from a clean clone (runs/release.rst: commit eaa0b1e to the detailed route, then 258e6b4, which changed only the final stage, for the final stage, the views, `signoff` and the own checks). The placement meets its timing goal and the clock tree its insertion limit, but the global route overflows (9,390), so the detailed route is not clean and `signoff` ends in SIGNOFF FAIL with 22 checks passing and routing, antenna, drc, lvs, slack, clocks and electrical open, each listed in `signoff/pending`. That verdict was FAIL rather than OPEN because the pending list still held a row for the record check, which that run's own record made stale. With the row removed, a second `signoff run` on the same build at commit 5628c96 ends in SIGNOFF OPEN: 23 checks pass, record included, and every failing check is on the pending list. The run's figures are recorded in `runs/signoff.csv`. Of the own checks, scan shift and the four-state reset pass, insertion delay, RC correlation and the margin rule fail on the overflowing route, and the floorplan check failed on scan chains with repair buffers in them; the script now follows chains through buffers and passes on that build's placement. The placement trials in runs/global_route.rst show that the channels of the plan's floorplan do not hold this netlist's wiring on met1 to met4, so a clean route needs a change to the floorplan.
 
 ## Targets and results
 
