@@ -377,3 +377,23 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 130,352 router violations
      - 479,933 (synthesis)
      - release.rst, global_route.rst
+   * - halo counting both layers along each edge (trial, not taken)
+     - worktree of 5f0080e with the halo pitch changed
+     - detailed route, first iteration
+     - +0.195 (placed), +0.305 (tree), -4.220 (global route)
+     - -278.816 (global route)
+     - -0.687 (global route)
+     - 809
+     - 172,382 router violations (first iteration)
+     - 479,933 (synthesis)
+     - detailed_route.rst
+   * - row gaps at 45%, placement density 0.72 and 0.80 (trials, not taken)
+     - worktrees of 5f0080e
+     - tree (gaps), placement (density)
+     - -0.311 (placed, gaps), +0.190 (tree, gaps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 479,933 (synthesis)
+     - detailed_route.rst

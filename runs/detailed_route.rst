@@ -1,0 +1,81 @@
+===========================
+Capacity of the channels
+===========================
+
+The second release run (commit 078b259) ends its global route with 325 overflow, and its detailed route still leaves 130,352 violations after three iterations, 62% of them met1 shorts (runs/global_route.rst). We looked for the cause on that run's databases and tried three changes at placement. None of them made the detailed route better. The lanes do not fit channel 1, and the wire that they need between the regions they spill into is more than the channels can carry.
+
+Where the violations are
+========================
+
+A probe repeated the detailed route of the release run's ``4_groute.odb`` for two iterations on 8 threads. It gave the same 161,667 violations after the first iteration as the run, so the router repeats exactly at a fixed thread count. Its report (20,934 markers after the second iteration, 137,823 violations by the router's own count) was binned in squares of 25 um against the cell density of each square, counted as cell area over the area not covered by a macro:
+
+==================  =======  ========  ===============
+Cell density        Squares  Markers   Markers/square
+==================  =======  ========  ===============
+under 0.3           1,236    648       0.5
+0.3 to 0.5          268      1,463     5.5
+0.5 to 0.6          348      5,085     14.6
+0.6 to 0.7          449      7,084     15.8
+0.7 to 0.8          279      3,445     12.3
+0.8 to 0.9          139      2,483     17.9
+0.9 and more        57       616       10.8
+==================  =======  ========  ===============
+
+The markers follow the logic, not its density. Every square that holds logic has 11 to 18 of them, whether it is half full or nearly full, so spreading the cells does not help by itself. The west halves of both channels have the most (30 to 300 markers a square), where lane 0, the sequencer, the shift unit and the CORDIC meet lane 3's west end.
+
+.. image:: violations_release2.png
+
+The picture (``scripts/unit_map`` with ``--violations``) draws the markers of that report over the placement, by 25 um square: yellow for 1 to 9, orange for 10 to 29 and red for 30 and more. The channels and the east strip are covered from end to end, and the gaps only where lanes 0 and 2 spill into them.
+
+Where the wire is
+=================
+
+Half-perimeter wire length on the release run's tree is 3.80 m. Of that, 1.73 m lies in nets that repair has buffered because they are long, and 0.95 m of those are nets inside one lane:
+
+=======  ==============================  ===================================================
+Lane     Long buffered nets inside it     Cell area after the tree, by region (um2)
+=======  ==============================  ===================================================
+lane 0   396 nets, 228,792 um             channel 1 66,954; channel 2 west 21,794; gaps and strips 21,511
+lane 1   382 nets, 180,764 um             channel 1 94,795; gaps and strips 17,610
+lane 2   411 nets, 319,987 um             channel 1 28,959; east strip and gaps 81,134
+lane 3   458 nets, 219,719 um             channel 2 105,469; gaps and strips 3,593
+=======  ==============================  ===================================================
+
+Channel 1 has 121 um of rows between the halos of rows A and B, about 306,000 um2 over the width of the core. Lanes 0 to 2 need 332,000 um2 after the tree, and channel 1 also holds 37,000 um2 of other logic. So lane 2 lives mostly in the east strip, which runs 1,000 um up the side of rows A and B, and lane 0 climbs the west gap into channel 2 and row C's west strip. Each lane's own high-fanout nets then span 500 to 800 um, and they cross the gaps that also carry the write buses.
+
+Trials
+======
+
+Each trial changed one thing on the flow of commit 5f0080e, built on 3 or 4 threads from the same synthesis.
+
+=====================================================  =========  =========  ==========  ===========  ============
+Change                                                 Placed     Tree WNS   20 um       Global       Detailed
+                                                       WNS (ns)   (ns)       squares     route        route, first
+                                                                             over 0.8    overflow     iteration
+=====================================================  =========  =========  ==========  ===========  ============
+none (second release run)                              -0.578     -0.389     8.5%        325          161,667
+halos counting both layers along each edge             +0.195     +0.305     2.8%        809          172,382
+row gaps filled to 45% instead of 25%                  -0.311     +0.190     6.2%        not run      not run
+placement density 0.72 (the placer raised it to 0.79)  not run    not run    \-          not run      not run
+placement density 0.80                                 not run    not run    \-          not run      not run
+=====================================================  =========  =========  ==========  ===========  ============
+
+* The halo trial counted met1 and met3 beside a horizontal edge, and met2 and met4 beside a vertical one, since the halo keeps cells off met1 as well. The channel-facing halos fell from 24.48 and 27.20 um to 8.16 and 10.88 um, the south strip kept its 27.20 um, and channel 1 gained 39 um of rows. Timing improved by 0.77 ns at placement and the densest squares fell from 8.5% to 2.8%, but the detailed route had 6.6% more violations after its first iteration (172,382 against 161,667), and the global route had 809 overflow at the flow's light derating and -4.220 ns of setup. It was not taken, because it changes the specification's halo and starting utilization and did not help the route.
+* At placement density 0.72 and 0.80 the global placement's wire length was 3.537 m and 3.516 m against 3.541 m, so packing the lanes tighter does not shorten their nets. Both runs were stopped in the place stage.
+* A global route of the halo trial's tree with derating between the flow's and the heavy one (0.30, 0.15, 0.05 and 0 on met1 to met4, 50 extra iterations, 4 threads, 26 minutes) overflowed by 18,288, and 15,697 of the 18,235 overflow in its report lies over macros, where the router takes nets that the channels cannot hold:
+
+.. code-block:: text
+
+   met1            346592        233882           67.48%             3 /  1 / 7509
+   met2            361035        279369           77.38%             1 /  4 / 7539
+   met3            300934        163625           54.37%             4 /  1 / 2001
+   met4            222684         91799           41.22%             1 /  3 / 1239
+   Total          1231245        768675           62.43%             9 /  9 / 18288
+   [INFO GRT-0018] Total wirelength: 7219173 um
+
+Conclusion
+==========
+
+The detailed route fails because the channels carry more wire than the router can fit beside the cells, not because of a local crowd of cells or a router setting. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. A fix has to give each lane room beside its own banks or make the lanes smaller, which is a change to the plan's floorplan or to the lane RTL after freeze and needs the review again. It was not started in this round.
+
+Not checked: the detailed route of the gap and density trials, and later iterations of the halo trial's detailed route (stopped after the first). The trials' figures come from single runs, and earlier runs showed that near-identical placements can differ by thousands of global route overflow, so only large differences count.
