@@ -2,7 +2,7 @@
 Capacity of the channels
 ===========================
 
-The second release run (commit 078b259) ends its global route with 325 overflow, and its detailed route still leaves 130,352 violations after three iterations, 62% of them met1 shorts (runs/global_route.rst). We looked for the cause on that run's databases and tried three changes at placement. None of them made the detailed route better. The lanes do not fit channel 1, and the wire that they need between the regions they spill into is more than the channels can carry.
+The second release run (commit 078b259) ends its global route with 325 overflow, and its detailed route still leaves 130,352 violations after three iterations, 62% of them met1 shorts (runs/global_route.rst). We looked for the cause on that run's databases and tried three changes at placement. None of them made the detailed route better. The lanes do not fit channel 1, and the violations sit where they spill out of it. Run to the flow's eight iterations, the route falls to 41,619 violations and is still falling.
 
 Where the violations are
 ========================
@@ -21,7 +21,7 @@ under 0.3           1,236    648       0.5
 0.9 and more        57       616       10.8
 ==================  =======  ========  ===============
 
-The markers follow the logic, not its density. Every square that holds logic has 11 to 18 of them, whether it is half full or nearly full, so spreading the cells does not help by itself. The west halves of both channels have the most (30 to 300 markers a square), where lane 0, the sequencer, the shift unit and the CORDIC meet lane 3's west end.
+After two iterations the markers follow the logic, not its density. Every square that holds logic has 11 to 18 of them, whether it is half full or nearly full, so spreading the cells does not help by itself. The west halves of both channels have the most (30 to 300 markers a square), where lane 0, the sequencer, the shift unit and the CORDIC meet lane 3's west end.
 
 .. image:: violations_release2.png
 
@@ -73,9 +73,32 @@ placement density 0.80                                 not run    not run    \- 
    Total          1231245        768675           62.43%             9 /  9 / 18288
    [INFO GRT-0018] Total wirelength: 7219173 um
 
+The full route
+==============
+
+The release run's detailed route was then run to the end of the flow's eight iterations on 14 threads (2 hours 17 minutes for the stage). The counts repeat the 8-thread run's to the last digit, and after the third iteration the router's repair mode changes and the count keeps falling:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 161667.
+   [INFO DRT-0199]   Number of violations = 137823.
+   [INFO DRT-0199]   Number of violations = 130352.
+   [INFO DRT-0199]   Number of violations = 84935.
+   [INFO DRT-0199]   Number of violations = 66126.
+   [INFO DRT-0199]   Number of violations = 54812.
+   [INFO DRT-0199]   Number of violations = 47443.
+   [INFO DRT-0199]   Number of violations = 41619.
+   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+   Metal Spacing        0   6438      0   2856      0    477     17
+   Short                0  22475      6   7890      3    965    135
+
+.. image:: violations_release2_route.png
+
+What is left (20,154 markers) sits in a few places: the west end of channel 1 under lane 0, the mouth of the gap between banks 1 and 2 in channel 1, where lanes 1 and 2 meet and the clock riser comes up, channel 2 beside the line buffers' read gap, and the east strip where lane 2 runs up the side of row A. The pin edges of the turned line buffers and of ``bank3_real`` carry a row of markers each.
+
 Conclusion
 ==========
 
-The detailed route fails because the channels carry more wire than the router can fit beside the cells, not because of a local crowd of cells or a router setting. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. A fix has to give each lane room beside its own banks or make the lanes smaller, which is a change to the plan's floorplan or to the lane RTL after freeze and needs the review again. It was not started in this round.
+The detailed router converges, slowly: 12% to 17% fewer violations an iteration after the fourth, so the flow's cap of eight iterations on an overflowing global route stops it far from the end. The remaining violations sit where the lanes spill out of channel 1 and where their nets cross the row B gaps. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. Giving each lane room beside its own banks, or making the lanes smaller, is a change to the plan's floorplan or to the lane RTL after freeze and needs the review again. It was not started in this round.
 
 Not checked: the detailed route of the gap and density trials, and later iterations of the halo trial's detailed route (stopped after the first). The trials' figures come from single runs, and earlier runs showed that near-identical placements can differ by thousands of global route overflow, so only large differences count.

@@ -98,7 +98,9 @@ Not run: the ECO stage (``make eco``), since a timing ECO on a route with 163,05
 Second release run, commit 078b259
 ==================================
 
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was started on a fresh clone of commit 4f2ae93 with an empty build folder. During its global route the run was stopped, the clone moved to 078b259, which adds the port register balancing to the tree stage, and the run started again. The content stamps left synthesis, floorplan and placement as they were, and the tree stage and everything after it ran again. The detailed route was stopped by hand after its third iteration, to land this record before the session's end, so the run has no final stage, views or sign-off verdict.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was started on a fresh clone of commit 4f2ae93 with an empty build folder. During its global route the run was stopped, the clone moved to 078b259, which adds the port register balancing to the tree stage, and the run started again. The content stamps left synthesis, floorplan and placement as they were, and the tree stage and everything after it ran again. Its first detailed route was stopped by hand after three iterations.
+
+The clone was later moved to 5f0080e, which changes no input of any stage, and ``make route THREADS=14`` ran the detailed route again from the saved global route to the flow's limit of eight iterations (2 hours 17 minutes). Its first three counts equal the 8-thread run's. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then ran the final stage, the views, ``signoff run`` (20 minutes) and the own checks.
 
 ==============  ==============================================================================================
 Stage           Figures
@@ -107,7 +109,9 @@ synthesis       53,353 cells, 479,933 um2
 place           setup -0.578 ns (ideal clocks), total -1.983 ns
 clock tree      setup -0.389 ns, hold +0.035 ns; clk insertion 1.688 to 3.272 ns at ss; port registers 2.961 to 3.262 ns
 global route    overflow 325 in the router's table, 289 in the congestion report (6.32 m); setup -2.738 ns at ss, hold -0.455 ns at ff; clk insertion 2.378 to 5.175 ns
-detailed route  3 iterations: 161,667, 137,823 and 130,352 violations, 20 to 24 minutes each; stopped
+detailed route  8 iterations: 161,667 to 41,619 violations (20,154 markers in the report), 850 antenna nets, 4.99 m of wire
+final           extracted setup -1.824 ns at ss (TNS -23.533 ns), hold -0.198 ns (ss) and -0.153 ns (ff); clk insertion 2.199 to 4.641 ns at ss
+signoff         SIGNOFF OPEN, 22 checks pass; open: routing, antenna, drc, lvs, slack, clocks, electrical
 ==============  ==============================================================================================
 
 The global route skipped repair and antenna repair, as the flow does while it overflows. Its table after 100 extra iterations:
@@ -121,4 +125,42 @@ The global route skipped repair and antenna repair, as the flow does while it ov
    met4            225990         67041           29.67%             0 /  2 / 52
    Total          1450127        706671           48.73%             3 /  5 / 325
 
-The placement and the global route are those of the trial with row gaps at 25% (the same global placement figures to the last digit), and runs/global_route.rst explains the route, its detailed route and the clock trunk's detours. Not run: the final stage, the views, ``signoff run`` and the own checks on this build.
+The placement and the global route are those of the trial with row gaps at 25% (the same global placement figures to the last digit). runs/global_route.rst explains the route and the clock trunk's detours, and runs/detailed_route.rst the detailed route and where its violations sit.
+
+``signoff run`` ended in:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 146 s
+   OPEN  electrical   9 of 28 items passed, 211 s
+   OPEN  slack        52 of 66 items passed, 224 s
+   OPEN  clocks       19 of 24 items passed, 306 s
+   OPEN  routing      4 of 22 items passed, 516 s
+   OPEN  lvs          9 of 11 items passed, 828 s
+   OPEN  drc          3 of 19 items passed, 1193 s
+   SIGNOFF OPEN autofocus (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ===================================  ===================================
+Item                                   First release run (258e6b4)          Second release run (5f0080e)
+=====================================  ===================================  ===================================
+setup, func, ss                        -9.101 ns                            -1.391 ns, 67 of 18,868 endpoints
+worst setup of any mode                -9.101 ns                            -3.060 ns (``ring_dout`` to ``scan_out[7]`` in shift)
+hold, func                             -2.088 ns (ss), -0.916 ns (ff)       -0.198 ns (ss), -0.253 ns (tt), -0.206 ns (ff)
+port skew at the clk port registers    2.967 ns                             1.122 ns (39 of 88 over 0.5 ns)
+clock slew at tt                       849 ps                               711 ps (2,936 of 9,134 pins over 150 ps)
+slew, capacitance at ss                1,854 and 200 pins                   1,032 and 127 pins
+antenna                                996 nets                             850 nets
+routing (signoff's count)              \-                                   12,054 shorts; 12,457 met1 and 4,232 met2 short markers
+drc                                    19 of 22 rule items fail             16 of 19 fail; m1.2 4,593, m2.2 1,757, ct.2 225
+lvs                                    1,441 shorts                         473 shorts, 21 wires on the SRAMs' inner met1
+static IR drop                         0.76% / 1.28%                        0.69% (vccd1) / 0.67% (vssd1) at 152.3 mW
+=====================================  ===================================  ===================================
+
+The worst slew pins are the inputs of the ``scan_en`` fanout buffers (13.03 ns at ss), whose root net runs through the congested channels without repair. Every figure here rests on an unrepaired route with open shorts, and paths through the SRAMs use their typical-only views, so the timing figures are estimates.
+
+The own checks on this build:
+
+* ``scripts/scan_shift`` passes on all 8 chains of the final netlist, ``scripts/reset_sim`` passes on the synthesized and final netlists, and ``scripts/check_floorplan`` passes.
+* ``scripts/insertion_delay.tcl`` fails: worst sink 4.641 ns (``u_ingest.held_data[4]``), worst macro clock pin 4.448 ns, 3,684 of 9,154 sinks over 3.5 ns.
+* ``scripts/rc_correlation.tcl`` fails: global-route capacitance is 39.9% (met1), 63.9% (met2), 3.1% (met3) and 13.9% (met4) above OpenRCX, and slack at the 200 worst endpoints differs by up to 1.556 ns.
+* ``scripts/margin_check.tcl`` fails: 58 endpoints met the tree margin (0.250 ns) and fail when extracted, with up to 7.628 ns lost from the tree to extraction.

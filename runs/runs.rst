@@ -367,16 +367,16 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - 479,933 (synthesis)
      - global_route.rst
-   * - second release run, ``make signoff`` from a clean clone (stopped in the detailed route)
-     - 4f2ae93 to the placement, 078b259 from the tree stage
-     - detailed route, 3 of 8 iterations
-     - -0.578 (placed), -0.389 (tree), -2.738 (global route)
-     - -99.939 (global route)
-     - -0.455 (ff, global route)
+   * - second release run, ``make signoff`` from a clean clone, detailed route run again to its end
+     - 4f2ae93 to the placement, 078b259 from the tree stage, 5f0080e from the detailed route
+     - GDS and signoff run (SIGNOFF OPEN, 22 checks pass)
+     - -1.391 (func, extracted), -3.060 (shift)
+     - -23.533 (final, ss)
+     - -0.198 (ss), -0.253 (tt), -0.206 (ff)
      - 325
-     - 130,352 router violations
-     - 479,933 (synthesis)
-     - release.rst, global_route.rst
+     - 41,619 router violations, 12,054 shorts
+     - 640,258 (signoff)
+     - release.rst, detailed_route.rst
    * - halo counting both layers along each edge (trial, not taken)
      - worktree of 5f0080e with the halo pitch changed
      - detailed route, first iteration
