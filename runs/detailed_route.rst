@@ -96,9 +96,21 @@ The release run's detailed route was then run to the end of the flow's eight ite
 
 What is left (20,154 markers) sits in a few places: the west end of channel 1 under lane 0, the mouth of the gap between banks 1 and 2 in channel 1, where lanes 1 and 2 meet and the clock riser comes up, channel 2 beside the line buffers' read gap, and the east strip where lane 2 runs up the side of row A. The pin edges of the turned line buffers and of ``bank3_real`` carry a row of markers each.
 
+A second probe ran the detailed router again on the saved ``5_route.odb`` (6 threads), which continues from the existing wires. Its first three iterations, which make only small repairs, left the count where it was, and the next two cut it by 8% and 6%:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41651.
+   [INFO DRT-0199]   Number of violations = 41623.
+   [INFO DRT-0199]   Number of violations = 41664.
+   [INFO DRT-0199]   Number of violations = 38396.
+   [INFO DRT-0199]   Number of violations = 36103.
+
+The probe was stopped there to land this record.
+
 Conclusion
 ==========
 
-The detailed router converges, slowly: 12% to 17% fewer violations an iteration after the fourth, so the flow's cap of eight iterations on an overflowing global route stops it far from the end. The remaining violations sit where the lanes spill out of channel 1 and where their nets cross the row B gaps. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. Giving each lane room beside its own banks, or making the lanes smaller, is a change to the plan's floorplan or to the lane RTL after freeze and needs the review again. It was not started in this round.
+The detailed router converges, slowly: 12% to 17% fewer violations an iteration after the fourth, and 6% to 8% an iteration when it is run again from the routed block, so the flow's cap of eight iterations on an overflowing global route stops it far from the end, and more iterations alone would take many hours. The remaining violations sit where the lanes spill out of channel 1 and where their nets cross the row B gaps. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. Giving each lane room beside its own banks, or making the lanes smaller, is a change to the plan's floorplan or to the lane RTL after freeze and needs the review again. It was not started in this round.
 
 Not checked: the detailed route of the gap and density trials, and later iterations of the halo trial's detailed route (stopped after the first). The trials' figures come from single runs, and earlier runs showed that near-identical placements can differ by thousands of global route overflow, so only large differences count.
