@@ -10,7 +10,7 @@ The picture is the legalized placement of commit 078b259 (`scripts/unit_map`): m
 
 The latest complete sign-off is the second release run (runs/release.rst): `make signoff` from a clean clone of 4f2ae93, continued at 078b259 from the tree stage, and at 5f0080e (which changes no stage input) from the detailed route, which ran the flow's eight iterations. `signoff run` ended in SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open and on the pending list. Its figures are in `runs/signoff.csv`. Of the own checks, scan shift, the four-state reset and the floorplan check pass, and insertion delay, RC correlation and the margin rule fail.
 
-The global route of that run ends at 325 overflow, and the detailed router falls from 161,667 violations to 41,619 in eight iterations and is still falling when the flow stops it. What is left sits where lanes 0 to 2, about 110,000 um2 each after placement, spill out of channel 1 into the gaps, channel 2 and the east strip, and where their nets cross the row B gaps (runs/detailed_route.rst). Halo, gap-density and placement-density trials did not improve the detailed route. The clock trunk detours round the congested gap above the `clk` pin, so the latest sink is 4.641 ns extracted against the 3.5 ns limit.
+The global route of that run ends at 325 overflow, and the detailed router falls from 161,667 violations to 41,619 in eight iterations and is still falling when the flow stops it. What is left sits where lanes 0 to 2, about 110,000 um2 each after placement, spill out of channel 1 into the gaps, channel 2 and the east strip, and where their nets cross the row B gaps (runs/detailed_route.rst). A trial with narrower halos did not improve the detailed route. Trials with denser row gaps or a higher placement density were stopped before the detailed route, and the density trials left the placed wire length unchanged. The clock trunk detours round the congested gap above the `clk` pin, so the latest sink is 4.641 ns extracted against the 3.5 ns limit.
 
 ## Targets and results
 
