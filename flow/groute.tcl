@@ -45,6 +45,42 @@ proc congestion_overflow {report messages} {
   }
   return $overflow
 }
+# CLOCK TRUNK FIRST
+# Routed together with the signals, the trunk nets detoured round the
+# congested gap above the clk pin and the latest sink reached 5.2 ns at
+# global route, against 2.5 ns when the trunk was routed alone first
+# (runs/global_route.rst). The router has no option to route a subset of
+# nets, so every other net's pins are taken off for this pass and put back
+# after it. The global route of the rest leaves nets that have wires alone.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} { lappend clock_nets $net }
+}
+foreach port {clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  if {[lsearch -exact $clock_nets $net] < 0} { lappend clock_nets $net }
+}
+set detached {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [lsearch -exact $clock_nets $net] >= 0} continue
+  foreach iterm [$net getITerms] {
+    lappend detached $iterm $net
+    $iterm disconnect
+  }
+}
+puts "groute: [llength $clock_nets] clock trunk nets routed first"
+global_route -allow_congestion -congestion_iterations 30
+detailed_route -output_drc $out_dir/4_groute.clock_drc.rpt -droute_end_iter 10 -verbose 0
+foreach {iterm net} $detached {
+  $iterm connect $net
+}
+set handle [open $out_dir/4_groute.clock_drc.rpt]
+set clock_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+set unwired [llength [lmap net $clock_nets { if {[$net getWire] ne "NULL"} continue; set net }]]
+puts "groute: clock trunk routed with $clock_violations violations, $unwired nets without wires"
+
 file delete -force $out_dir/4_groute.congestion.rpt
 tee -variable route_messages [list global_route {*}$route_options -congestion_report_file $out_dir/4_groute.congestion.rpt -verbose]
 set overflow [congestion_overflow $out_dir/4_groute.congestion.rpt $route_messages]
