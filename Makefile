@@ -58,6 +58,9 @@ $(TECH)/done: $(STAMPS)/tech
 flow/layer_rc.tcl: flow/layer_rc.py
 	$(PYTHON) flow/layer_rc.py > $@
 
+flow/layer_rc_groute.tcl: flow/layer_rc.py
+	$(PYTHON) flow/layer_rc.py --global-route > $@
+
 # SYNTHESIS
 synth: $(SYNTH)/$(TOP).v
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth

@@ -107,7 +107,7 @@ The table is held to two rules on the routed block (requirement 4), which ``scri
 * On each of met1 to met4, the wire capacitance from the global routes and the table is within 10% of the extracted capacitance on that layer. Extraction gives one capacitance for each net, so the extracted capacitance per um of each layer is fitted by least squares over all signal nets from their routed length on each layer (nets with a non-default rule would be left out, and the flow gives none).
 * At the 200 endpoints with the worst extracted setup slack, the slack from the global-route estimate is within 500 ps of the extracted slack.
 
-The fitted capacitance per um is the value to put back into the table when a layer misses. Results are in the run records.
+The global router counts each net's length between gcell centres. On the second release run's routed block its met1 and met2 lengths were 35% and 45% longer than the routed wire, while the fitted capacitance per um stayed within 12% of the table on every layer. The estimates from the global-route stage on therefore use a second table, ``flow/layer_rc_groute.tcl`` (``flow/layer_rc.py --global-route``), in which each layer's resistance is scaled by the routed length over the global-route length and its capacitance is the fitted capacitance per um scaled the same way. The measured figures are typed into the generator. Placement and the clock tree keep the first table, because their Steiner estimates do not carry the router's excess length. ``scripts/rc_correlation.tcl`` holds the second table to the two rules.
 
 Margin table
 ============
@@ -148,9 +148,10 @@ Repair and routing
 * Setup repair uses the ``place`` list and the stage's margin, and hold repair the ``hold`` list with a margin of 50 ps at the fast corner. Every repair sees both corners.
 * Setup repair at placement sizes cells, swaps pins and clones gates, but does not rebuffer. Rebuffering strung about 40 ``buf_1`` cells along one carry path at a single spot, and legalization spread them into a path 7 ns longer than the one that it had repaired.
 * ``conb_1`` gets one site of padding on each side before each legalization, because it breaks npc.2 beside some cells.
-* Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 10% and 5% on met1 and met2 and none above, and 30 extra iterations. Heavier reductions sent more nets straight over the macros, where there is no track. They are set in the global-route stage, because the placer reads them too and would inflate the cells.
-* The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths and antenna repair run only on a route without overflow: each of their changes re-routes with the rip-up iterations, and on an overflowing route antenna repair ran for over an hour in the router's search for nets near congested gcells.
-* With overflow left, detailed routing on met1 to met4 stops after 2 iterations. Antenna diodes are inserted after detailed routing with a ratio margin of 10%, followed by one more route, only when the route is clean.
+* The clock trunk and tap nets are routed first and alone, globally and in detail, while every other net's pins are taken off their nets. The global route of the signals then leaves the trunk's wires as they are. Routed together with the signals, the trunk detoured round the congested gap above the ``clk`` pin.
+* Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 10% and 5% on met1 and met2 and none above, and 100 extra iterations. Heavier reductions sent more nets straight over the macros, where there is no track. They are set in the global-route stage, because the placer reads them too and would inflate the cells.
+* The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths and antenna repair run only on a route without overflow: each of their changes re-routes with the rip-up iterations. On an overflowing route antenna repair ran for over an hour in the router's search for nets near congested gcells, and an incremental route after a repair that changed nothing had not ended after 22 minutes.
+* With overflow left, detailed routing on met1 to met4 stops after 8 iterations. Antenna diodes are inserted after detailed routing with a ratio margin of 10%, followed by one more route, only when the route is clean.
 
 Finishing and views
 ===================

@@ -7,6 +7,10 @@ load_stage 3_cts
 set_propagated_clock [all_clocks]
 set start [clock seconds]
 
+# Global-route lengths run longer than the routed wire on met1 and met2, so
+# the estimates from here on take the table calibrated for them.
+source $flow_dir/layer_rc_groute.tcl
+
 # ROUTING LAYERS
 # Light adjustments, because the channels are the only routing area and
 # heavier ones send more nets straight over the macros, where no track
@@ -93,9 +97,10 @@ report_corners groute_before_repair
 
 # REPAIR ON ROUTED WIRE LENGTHS
 # Repair, like the antenna repair below, runs only on a route without
-# overflow. Each change re-routes its nets with the rip-up iterations, and on
-# the overflowing route hold repair had not placed its first buffers after
-# 15 minutes. There the routed block is repaired by the ECO stage instead.
+# overflow. Each change re-routes its nets with the rip-up iterations. On an
+# overflowing route hold repair had not placed its first buffers after 15
+# minutes, and an incremental route after a repair that changed nothing had
+# not ended after 22. There the routed block is repaired by the ECO stage.
 if {$overflow == 0} {
   use_cells_for place
   repair_design -slew_margin 10 -cap_margin 10

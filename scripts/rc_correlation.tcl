@@ -15,7 +15,7 @@ source flow/common.tcl
 source flow/stages.tcl
 set ::clock_tree_built 1
 
-set layer_rc_file [expr {[info exists ::env(LAYER_RC)] ? $::env(LAYER_RC) : "flow/layer_rc.tcl"}]
+set layer_rc_file [expr {[info exists ::env(LAYER_RC)] ? $::env(LAYER_RC) : "flow/layer_rc_groute.tcl"}]
 set groute_database [expr {[info exists ::env(GROUTE_DB)] ? $::env(GROUTE_DB) : "$block_dir/4_groute.odb"}]
 set routed_database [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$block_dir/6_final.odb"}]
 set routed_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$block_dir/6_final.slow.spef"}]
