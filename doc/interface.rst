@@ -40,7 +40,7 @@ Image stream
 Ingest accepts one sample a cycle while a line slot is free. After a line's 64th sample, ``img_tready`` stays high if another slot is free. A line is written into its slot as it arrives, and it is read back only once all of it is in, so a slot is never read and written at once.
 
 * Ingest holds up to eight lines. With input waiting, a new line is accepted every 520 cycles in steady state.
-* After a tile's last line, ingest accepts at most four lines of the next tile (the buffer that does not hold the scratch) until the tile's 64th phase word has been taken.
+* After a tile's last line, ingest accepts at most four lines of the next tile (the buffer that does not hold the scratch) until the cycle after the one in which the tile's 64th phase word is taken.
 * A malformed line is handled as in the plan (*Malformed lines*), and ``img_tready`` stays high while the extra samples of a late TLAST are dropped.
 
 Phase stream

@@ -174,4 +174,6 @@ RTL freeze
 
 The RTL is frozen. Its synthesis gives 60,386 cells and 537,697 um2 of cell area, and the outline computed from it at 45% starting utilization is fixed: core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um (4,356,218 um2), as derived in the floorplan notes. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
-One change followed freeze. The CORDIC was unrolled into 16 pipeline stages, which took 9,213 cells, a seventh of the block, and kept the east strip and the east end of channel 2 full while the global route overflowed there (runs/global_route.rst). It now runs one iteration a cycle with the same arithmetic, so the phase words are unchanged, and the netlist has 53,353 cells and 479,933 um2. The outline stays as fixed, which puts the starting utilization of the current netlist at about 40%.
+Two changes followed freeze. The CORDIC was unrolled into 16 pipeline stages, which took 9,213 cells, a seventh of the block, and kept the east strip and the east end of channel 2 full while the global route overflowed there (runs/global_route.rst). It now runs one iteration a cycle with the same arithmetic, so the phase words are unchanged, and the netlist has 53,353 cells and 479,933 um2. The outline stays as fixed, which puts the starting utilization of the current netlist at about 40%.
+
+The second is one register, for timing. The worst extracted setup path of the second release run (-1.391 ns at ss) ran from ``phase_tready`` on the east edge through the phase output's handshake to the scratch hold and tile count in ``ingest`` at the west edge, 2.5 mm away, after the port's 6.25 ns budget. The phase output now registers the end of a tile's last word, so ingest reopens the scratch buffer one cycle later. The testbench's figures are unchanged (520 cycles a line, 10,549 cycles of overhead at 8 passes).

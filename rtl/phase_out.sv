@@ -79,6 +79,15 @@ module phase_out (
     end
   end
 
-  assign tile_sent = phase_tvalid & phase_tready & phase_tlast;
+  // TILE SENT
+  // Registered here, beside the phase pins, because ingest and its scratch
+  // hold sit at the far west edge and phase_tready arrives late in the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_sent <= 1'b0;
+    end else begin
+      tile_sent <= phase_tvalid & phase_tready & phase_tlast;
+    end
+  end
 
 endmodule

@@ -88,3 +88,5 @@ No.   Mutation                                                    Same kind as
 The ``autofocus:mutants`` row is removed from signoff/pending.
 
 The bench's status reads now keep the interface notes' rule of 14 ``ring_clk`` periods between the two updates, and the bench fails any checked status read that does not (seen to fail with the old 8-period spacing, and with an update 10 periods after a test-mode reset). On that bench (commit e4e8ab3) ``--only design,bench,coverage,mutants`` passes: 12 of 12 runs, the same figures, and 26 of 30 and 17 of 20 mutants with the same survivors.
+
+With the end of a tile's last phase word registered in ``phase_out`` (the second change after freeze), ``signoff run signoff/autofocus.toml --only coverage,mutants`` again caught 26 of 30 over all modules and 17 of 20 in control logic, and coverage passed. The survivors are 6, 13, 20 and 25 over all modules and 93, 98 and 108 in control logic, the same mutations as in the table above, two of them renumbered by the draw (94 to 93, 99 to 98).
