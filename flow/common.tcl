@@ -36,6 +36,17 @@ proc set_rc {} {
   set_wire_rc -clock -layers {met3 met4}
 }
 
+# scan_en and test_mode are constants in func, so repair there never sees
+# the scan enable tree. A second pass with both free repairs it: sign-off
+# found the tree's first buffers at 13 ns of input slew in shift. Both are
+# set back to their func value of 0 after it.
+proc repair_electrical {} {
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 proc use_cells_for {stage} {
   global tech_dir
   set handle [open $tech_dir/dont_use_$stage.txt]

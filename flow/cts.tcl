@@ -30,7 +30,7 @@ report_corners cts_before_repair
 
 # SETUP REPAIR
 use_cells_for place
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 # Rebuffering is left out, as at placement: its chains of buf_1 cells at one
 # spot come apart in legalization.
 repair_timing -setup -setup_margin [dict get $setup_margin cts] -repair_tns 100 -skip_buffering

@@ -103,7 +103,7 @@ report_corners groute_before_repair
 # not ended after 22. There the routed block is repaired by the ECO stage.
 if {$overflow == 0} {
   use_cells_for place
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_electrical
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$route_options

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 use_cells_for place
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 # Rebuffering is left out, as at placement: its chains of buf_1 cells at one
 # spot come apart in legalization.
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering

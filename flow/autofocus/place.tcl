@@ -15,9 +15,19 @@ source [file join $flow_dir fanout.tcl]
 build_fanout_tree scan_en 40 sky130_fd_sc_hd__buf_8
 build_fanout_tree core_rst_n 24 sky130_fd_sc_hd__buf_8
 
+# PORTS AND TIES
+# Repair leaves a net driven by a port or by one tie cell alone, so every
+# port gets its own buffer and every tied pin its own tie cell beside it. On
+# the second release run one conb_1 held 30 pins low and another 46 high,
+# each net spanning about 3.9 mm, and the scan_in ports reached their
+# chains' first flops on bare wire, all far over the slew limit at sign-off.
+buffer_ports -inputs -outputs
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 
 # SETUP REPAIR
 # Sizing, pin swaps and cloning on the placed wires, against the placement
