@@ -107,7 +107,7 @@ The table is held to two rules on the routed block (requirement 4), which ``scri
 * On each of met1 to met4, the wire capacitance from the global routes and the table is within 10% of the extracted capacitance on that layer. Extraction gives one capacitance for each net, so the extracted capacitance per um of each layer is fitted by least squares over all signal nets from their routed length on each layer (nets with a non-default rule would be left out, and the flow gives none).
 * At the 200 endpoints with the worst extracted setup slack, the slack from the global-route estimate is within 500 ps of the extracted slack.
 
-The global router counts each net's length between gcell centres. On the second release run's routed block its met1 and met2 lengths were 35% and 45% longer than the routed wire, while the fitted capacitance per um stayed within 12% of the table on every layer. The estimates from the global-route stage on therefore use a second table, ``flow/layer_rc_groute.tcl`` (``flow/layer_rc.py --global-route``), in which each layer's resistance is scaled by the routed length over the global-route length and its capacitance is the fitted capacitance per um scaled the same way. The measured figures are typed into the generator. Placement and the clock tree keep the first table, because their Steiner estimates do not carry the router's excess length. ``scripts/rc_correlation.tcl`` holds the second table to the two rules.
+The global router counts each net's length between gcell centres. On the second release run's routed block its met1 and met2 lengths were 35% and 45% longer than the routed wire, while the fitted capacitance per um stayed within 14% of the table on every layer. The estimates from the global-route stage on therefore use a second table, ``flow/layer_rc_groute.tcl`` (``flow/layer_rc.py --global-route``), in which each layer's resistance is scaled by the routed length over the global-route length and its capacitance is the fitted capacitance per um scaled the same way. The measured figures are typed into the generator. Placement and the clock tree keep the first table, because their Steiner estimates do not carry the router's excess length. ``scripts/rc_correlation.tcl`` holds the second table to the two rules.
 
 Margin table
 ============
@@ -145,6 +145,8 @@ Repair and routing
 ==================
 
 * Before repair, placement splits ``scan_en`` (about 8,700 pins) by location into a tree of ``buf_8`` cells, at most 40 pins on each (``flow/fanout.tcl``). Repair would otherwise grow it one buffer at a time, and every flop that it resized made the timer visit all 8,700 pins again, which took repair from 15 to 65 minutes.
+* Every input and output port gets a buffer of its own, and every tied pin a tie cell beside it (``buffer_ports``, ``repair_tie_fanout``), because repair leaves nets that a port or a single tie cell drives alone. On the second release run two ``conb_1`` cells held 76 pins across the die and the ``scan_in`` ports reached their chains on bare wire, all over the slew limit at sign-off.
+* ``scan_en`` and ``test_mode`` are constants in ``func``, the mode that the flow repairs in, so every electrical repair (``repair_electrical`` in ``flow/common.tcl``) runs a second pass with both free. Without it the first buffers of the ``scan_en`` tree had 13 ns of input slew at sign-off.
 * Setup repair uses the ``place`` list and the stage's margin, and hold repair the ``hold`` list with a margin of 50 ps at the fast corner. Every repair sees both corners.
 * Setup repair at placement sizes cells, swaps pins and clones gates, but does not rebuffer. Rebuffering strung about 40 ``buf_1`` cells along one carry path at a single spot, and legalization spread them into a path 7 ns longer than the one that it had repaired.
 * ``conb_1`` gets one site of padding on each side before each legalization, because it breaks npc.2 beside some cells.

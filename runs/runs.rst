@@ -397,3 +397,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - 479,933 (synthesis)
      - detailed_route.rst
+   * - clock trunk routed first, from the second release run's tree
+     - worktree of 1fb41d5 with that run's tree
+     - GDS and signoff run (SIGNOFF OPEN, 22 checks pass)
+     - -4.248 (func, extracted), -3.153 (shift)
+     - -43.824 (final, ss)
+     - +0.014 (met in every mode and corner)
+     - 452
+     - 45,205 router violations, 11,969 shorts
+     - 640,258 (signoff)
+     - clock_first.rst

@@ -4,37 +4,40 @@
 
 ![placement](runs/placement_release2.png)
 
-The picture is the legalized placement of commit 078b259 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png, the overflow of that placement's global route in runs/congestion_release2.png, and the detailed router's remaining violations on it in runs/violations_release2_route.png.
+The picture is the legalized placement of commit 078b259 (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The floorplan with its power grid is in runs/floorplan.png, the overflow of that placement's global route in runs/congestion_release2.png, and the detailed router's remaining violations on it in runs/violations_release2_route.png (second release run) and runs/violations_clock_first.png (clock-first run, same placement).
 
-**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). One RTL change followed freeze, for routing: the CORDIC runs one iteration a cycle, which takes the netlist from 60,376 to 53,353 cells with the same phase words and figures (doc/plan.rst, RTL freeze).
+**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). Two RTL changes followed freeze: the CORDIC runs one iteration a cycle, for routing (60,376 to 53,353 cells), and the phase output registers the end of a tile's last word before it reaches `ingest`, for timing. Both keep the phase words and the testbench figures (doc/plan.rst, RTL freeze).
 
-The latest complete sign-off is the second release run (runs/release.rst): `make signoff` from a clean clone of 4f2ae93, continued at 078b259 from the tree stage, and at 5f0080e (which changes no stage input) from the detailed route, which ran the flow's eight iterations. `signoff run` ended in SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open and on the pending list. Its figures are in `runs/signoff.csv`. Of the own checks, scan shift, the four-state reset and the floorplan check pass, and insertion delay, RC correlation and the margin rule fail.
+The latest complete sign-off is the clock-first run (runs/clock_first.rst): the second release run's clock tree (commit 078b259) taken through the global-route stage of commit 1fb41d5, which routes the clock trunk alone before the signals, then the detailed route, the final stage, the views, `signoff run` and the own checks. `signoff run` ended in SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open and on the pending list. Its figures are in `runs/signoff.csv`. Hold is met in every mode and corner. Of the own checks, insertion delay (worst sink 3.251 ns), scan shift, the four-state reset and the floorplan check pass, and RC correlation and the margin rule fail.
 
-The global route of that run ends at 325 overflow, and the detailed router falls from 161,667 violations to 41,619 in eight iterations and is still falling when the flow stops it. What is left sits where lanes 0 to 2, about 110,000 um2 each after placement, spill out of channel 1 into the gaps, channel 2 and the east strip, and where their nets cross the row B gaps (runs/detailed_route.rst). A trial with narrower halos did not improve the detailed route. Trials with denser row gaps or a higher placement density were stopped before the detailed route, and the density trials left the placed wire length unchanged. The clock trunk detours round the congested gap above the `clk` pin, so the latest sink is 4.641 ns extracted against the 3.5 ns limit.
+The route is what keeps the block from sign-off. Two full routes of the current floorplan (the second release run and the clock-first run) end the flow's eight detailed-route iterations at 41,619 and 45,205 violations, mostly met1 and met2 shorts, on global routes of 325 and 452 overflow. The first release run's placement overflowed by 9,390, and a trial with narrower halos started its detailed route 6.6% worse than the release run. The violations sit where lanes 0 to 2, about 110,000 um2 each after placement, spill out of channel 1 into the gaps, channel 2 and the east strip (runs/detailed_route.rst). The lanes are about twice the plan's estimate. A fix needs a change to the plan after freeze (a floorplan that gives each lane room beside its banks, or smaller lanes) and a new review, and it has not been started.
+
+Three commits after the clock-first run have not yet been through a detailed route: the phase output register (bfe499e), a layer RC table of its own for global-route estimates (ed63b5e), and buffered ports, one tie cell per tied pin and electrical repair with `scan_en` and `test_mode` free (666c30b). A build of 666c30b from a clean clone met setup after the tree for the first time (+0.136 ns, hold +0.034 ns), against -0.389 ns on the release run's tree (runs/clock_first.rst, What follows).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff, second release run (5f0080e) |
-| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | signoff figures, second release run (5f0080e) |
-| testbench on RTL and final netlist | 12 runs pass | pass (`bench`, `gatesim`) | signoff, second release run (5f0080e) |
-| coverage of lines and branches | 90% | 99.6% of lines, 99.6% of branches | signoff `coverage`, second release run (5f0080e) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (runs/mutants.rst) | signoff `mutants`, second release run (5f0080e) |
+| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff, clock-first run (1fb41d5); bench on bfe499e |
+| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | signoff figures, clock-first run (1fb41d5); bench on bfe499e |
+| testbench on RTL and final netlist | 12 runs pass | pass (`bench`, `gatesim`) | signoff, clock-first run (1fb41d5) |
+| coverage of lines and branches | 90% | 99.6% of lines, 99.6% of branches | signoff `coverage`, clock-first run (1fb41d5) and bfe499e |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (runs/mutants.rst) | signoff `mutants`, clock-first run (1fb41d5) and bfe499e |
 | cells | about 38,000 (estimate) | 53,353 cells, 479,933 um2 at four lanes (60,376 and 537,697 um2 at freeze; signoff `size` passes against the locked 76,000) | synthesis, second release run (078b259) |
-| starting utilization | 45% | 45.03% at freeze; the current netlist fills 40.19% of the frozen outline | floorplan (9913bdd), `scripts/check_floorplan` (5f0080e) |
+| starting utilization | 45% | 45.03% at freeze; the current netlist fills 40.19% of the frozen outline | floorplan (9913bdd), `scripts/check_floorplan` (1fb41d5) |
 | outline | 1.5 wide to 1 tall, fixed at RTL freeze | core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um | floorplan (9913bdd), doc/floorplan.rst |
-| supply grid | every macro on vccd1 and vssd1 | pass (`grid`, `macros`) | signoff, second release run (5f0080e) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed WNS -0.578 ns (ideal clocks, goal met); after the tree -0.389 ns setup, +0.035 ns hold; -2.738 ns setup and -0.455 ns hold (ff) at global route | second release run, runs/global_route.rst (078b259) |
-| clock insertion delay | at most 3.5 ns | 1.69 to 3.27 ns after the tree (met); 2.199 to 4.641 ns extracted, 3,684 of 9,154 sinks over 3.5 ns (open) | `scripts/insertion_delay.tcl`, second release run (5f0080e) |
-| registers on port paths | within 300 ps of their mean | 2.96 to 3.26 ns after the tree at ss, 1.16 to 1.37 ns at ff; 1.122 ns of skew extracted at ss (open) | second release run (078b259); signoff `clocks` (5f0080e) |
-| global route | no overflow | 325 after 100 extra iterations (open; 9,390 in the first release run) | second release run, runs/global_route.rst (078b259) |
-| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist | `scripts/scan_shift`, second release run (5f0080e) |
-| no control output unknown after reset | four-state simulation | passes on the synthesized and final netlists | `scripts/reset_sim`, second release run (5f0080e) |
-| static IR drop | 3% per rail | 0.69% on vccd1, 0.67% on vssd1 at 152.3 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, second release run (5f0080e, route with open shorts) |
-| DRC, LVS, antennas | clean | fail: 41,619 router violations after eight iterations, 12,054 shorts, 16 of 19 DRC rule items, 473 LVS shorts, 850 antenna nets (open) | signoff `routing`, `drc`, `lvs`, `antenna`, runs/release.rst (5f0080e) |
-| timing on extracted parasitics | setup and hold met in every mode | setup -1.391 ns in func and -3.060 ns in shift (`ring_dout` to `scan_out[7]`), hold -0.198 ns (ss) and -0.206 ns (ff); port skew 1.122 ns; clock slew 711 ps at tt (open) | signoff `slack`, `clocks`, runs/release.rst (5f0080e) |
-| requirements 4 and 5 | RC table within 10% and 500 ps; no endpoint lost after the tree | fail on the unrepaired route: capacitance 3 to 64% high, slack up to 1.556 ns apart; 58 endpoints lost (open) | `scripts/rc_correlation.tcl`, `scripts/margin_check.tcl`, runs/release.rst (5f0080e) |
+| supply grid | every macro on vccd1 and vssd1 | pass (`grid`, `macros`) | signoff, clock-first run (1fb41d5) |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.120 ns (ideal clocks), after the tree +0.136 ns setup and +0.034 ns hold (666c30b); on the release run's tree -0.389 ns, and -3.812 ns setup at global route with the trunk routed first (1fb41d5) | runs/clock_first.rst |
+| clock insertion delay | at most 3.5 ns | 1.658 to 3.251 ns extracted, worst macro clock pin 3.196 ns (met) | `scripts/insertion_delay.tcl`, clock-first run (1fb41d5) |
+| registers on port paths | within 300 ps of their mean | 0.790 ns of skew extracted at ss, 29 of 88 registers over 0.5 ns (open) | signoff `clocks`, clock-first run (1fb41d5) |
+| global route | no overflow | 452 after 100 extra iterations (open; 325 on the second release run, 9,390 on the first) | clock-first run (1fb41d5) |
+| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist | `scripts/scan_shift`, clock-first run (1fb41d5) |
+| no control output unknown after reset | four-state simulation | passes on the synthesized and final netlists | `scripts/reset_sim`, clock-first run (1fb41d5) |
+| static IR drop | 3% per rail | 0.69% on vccd1, 0.67% on vssd1 at 152.0 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, clock-first run (1fb41d5, route with open shorts) |
+| DRC, LVS, antennas | clean | fail: 45,205 router violations after eight iterations, 11,969 shorts, 17 of 20 DRC rule items, 476 LVS shorts, 860 antenna nets (open) | signoff `routing`, `drc`, `lvs`, `antenna`, runs/clock_first.rst (1fb41d5) |
+| timing on extracted parasitics | setup and hold met in every mode | setup -4.248 ns in func (`phase_tready` to `ingest`, registered since bfe499e) and -3.153 ns in shift (`ring_dout` to `scan_out[7]`); hold met; clock slew 744 ps at tt against 150 ps (open) | signoff `slack`, `clocks`, runs/clock_first.rst (1fb41d5) |
+| requirement 4 | global-route capacitance within 10% and slack within 500 ps of extraction | with the global-route table of ed63b5e on the clock-first route: capacitance within 2.5% on met1 to met4 (met); slack up to 3.396 ns apart on a route with open shorts (open) | `scripts/rc_correlation.tcl`, runs/clock_first.rst |
+| requirement 5 | no endpoint that met its margin after the tree fails at sign-off | 26 endpoints lost on the unrepaired route (open) | `scripts/margin_check.tcl`, clock-first run (1fb41d5) |
 
 ## Layout of the repository
 
@@ -71,8 +74,9 @@ Model and cases:
 
 ## Open items
 
-- Routing: the global route of the second release run overflows by 325, and its detailed route ends the flow's eight iterations at 41,619 violations, still falling by 12% to 17% an iteration. The flow caps the detailed route at eight iterations while the global route overflows, and repair and antenna repair are skipped there, so the routed block carries the shorts and the unrepaired slews into sign-off. Lanes 0 to 2 need about 332,000 um2 after placement where channel 1 has about 306,000 um2 of rows, so they spill into the gaps, channel 2 and the east strip, and the violations sit there (runs/detailed_route.rst). Giving each lane room beside its banks, or smaller lanes, changes the plan's floorplan or the lane RTL after freeze and needs the review again. It has not been started.
-- Timing and clocks: the clock trunk nets detour round the congested gap above the `clk` pin, so the latest sink reaches 4.641 ns extracted against 3.5 ns after the tree. Routed alone first, every trunk net keeps its straight length (probe in runs/global_route.rst). The flow has no such stage yet. The ECO stage (`make eco`) has not been run.
+- Routing: both full routes of the current floorplan end the flow's eight detailed-route iterations with over 40,000 violations (41,619 and 45,205), still falling by 11% to 17% an iteration. The flow caps the detailed route at eight iterations while the global route overflows, and repair and antenna repair are skipped there, so the routed block carries the shorts and the unrepaired slews into sign-off. Lanes 0 to 2 need about 332,000 um2 after placement where channel 1 has about 306,000 um2 of rows, so they spill into the gaps, channel 2 and the east strip, and the violations sit there (runs/detailed_route.rst). After scan replacement the lanes are 108,000 um2 each, 432,000 um2 of the block's 537,000, where the plan counted about half of 38,000 cells for all four. Giving each lane room beside its banks, or smaller lanes, changes the plan's floorplan or the lane RTL after freeze and needs the review again. It has not been started.
+- Timing: the worst setup path of the clock-first run (`phase_tready` to `ingest`, -4.248 ns) is registered in the RTL since bfe499e, which has placed and built its tree but has not been routed. The shift-mode path from the falling-edge `ring_dout` register to `scan_out[7]` (-3.153 ns) has 2.5 ns after the output budget and runs from the north-east corner to the south pins. The clock slew at the leaves (744 ps at tt against 150 ps) and the port skew (0.790 ns) are open. The ECO stage (`make eco`) has not been run, because its detailed route on a block with 45,000 violations would run for hours.
+- Requirement 4: the global-route table of ed63b5e brings capacitance within 2.5% of extraction on an independent route, but slack on the routed block differs by up to 3.4 ns where the router detoured or shorted nets. It can be judged only on a clean route.
 - Size: 53,353 cells at four lanes against the requirements' estimate of about 38,000; the locked limits plan 76,000 (pending row `planned_cells`). The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
 - Mutants: the bars are met (26 of 30, 17 of 20); the survivors are described in runs/mutants.rst.
 - The SRAM macros have a typical Liberty view only, so every timing figure that involves them is an estimate, derated 10% each way.
