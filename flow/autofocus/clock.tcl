@@ -15,10 +15,11 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_8}
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_size 32
 set clock_gate_sinks 32
+set clock_gate_leaf_size 16
 set clock_cluster_size 30
 set clock_cluster_diameter 100
 set clock_tap_pitch 250.0 ;# um
-set clock_gate_direct_sinks 16
+set clock_gate_direct_sinks 8
 set clock_gate_direct_span 100.0 ;# um, half perimeter
 set clock_macro_pins {clk0 clk1}
 
@@ -498,12 +499,16 @@ proc split_clock_gates {max_sinks} {
 # only the ring_clk tree below its entry buffer.
 proc build_clock_tree {} {
   global clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter clock_locked
-  global clock_leaf_buffer clock_leaf_size clock_gate_sinks
+  global clock_leaf_buffer clock_leaf_size clock_gate_sinks clock_gate_leaf_size
   set detached [detach_macro_clocks]
   split_clock_gates $clock_gate_sinks
   insert_entry_buffers ring_clk
+  # A gate's own output drove up to 32 flops on the clock-first run, and
+  # those flops had 0.75 ns of clock slew at ss against 0.4 ns behind the
+  # taps' leaf buffers, so a gated net gets smaller leaves.
   foreach net [build_clock_trunk clk] {
-    build_fanout_tree [$net getName] $clock_leaf_size $clock_leaf_buffer
+    set size [expr {[[[$net getFirstOutput] getInst] findITerm GCLK] ne "NULL" ? $clock_gate_leaf_size : $clock_leaf_size}]
+    build_fanout_tree [$net getName] $size $clock_leaf_buffer
   }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -clk_nets ring_clk_entry \
