@@ -132,7 +132,7 @@ Clock tree
 
 * Ten stations in the gaps and channels, each driven by one ``clkinv_16`` on a bare wire from its parent: the junctions of the bank1 to bank2 gap with channels 1 and 2, the far ends of both channels, the east strip, the north strip and the mouth of the read gap between the line buffers.
 * 40 taps every 250 um along the channels, in the row gaps, the row C gaps and the north strip. A tap's driver sits at its station. Every flop joins its nearest tap, and each tap's flops are grouped by halving their box until a group holds at most 32, with one ``clkbuf_16`` at the centre of each group.
-* Clock gates hang on their station's net. A gate with more than 32 flops is copied, each copy taking a group of its flops with the same enable and test enable, so that every gate drives its flops directly.
+* Clock gates hang on their station's net. A gate with more than 32 flops is copied, each copy taking a group of its flops with the same enable and test enable. A gate with more than 8 flops drives ``clkbuf_16`` leaves of at most 16 flops each, grouped by halving their box. Driving up to 32 flops from its own output, a gate left more than 0.75 ns of clock slew at ss on most of its flops, and the sign-off limit is 150 ps at tt.
 * Tap and gate drivers below an odd number of inverters are inverters themselves, so that every flop sees the clock in phase.
 * The 20 SRAM clock pins are taken off ``clk`` while the tree is built and then join the leaf net whose driver is nearest to them.
 * Every clock net keeps the default routing rule. With a double-spacing rule on the trunk nets, the global router took the rule off one congested net after another (GRT-0273) and started its extra iterations again each time, so a route did not finish (runs/global_route.rst).

@@ -124,3 +124,21 @@ Commits after this run, not yet through a detailed route:
 * bfe499e registers the end of a tile's last phase word before it crosses to ``ingest``.
 * ed63b5e adds the global-route layer table.
 * 666c30b buffers every port, gives every tied pin its own tie cell, and repairs with ``scan_en`` and ``test_mode`` free. On this run one ``conb_1`` held 46 pins high across 3.9 mm, and its net's routing shorts merged ``vccd1`` and ``vssd1`` in the first LVS short. The worst slews in sign-off are still the ``scan_en`` tree's first buffers (11.5 ns at ss), which repair in ``func`` never saw.
+
+A build of 666c30b from a clean clone (``make groute THREADS=6``) gave, against the release run's stages on the same floorplan:
+
+================================  ==========================  ==========================
+Stage                             Second release run          666c30b
+================================  ==========================  ==========================
+place, setup (ideal clocks)       -0.578 ns                   -0.120 ns
+tree, setup / hold at ss          -0.389 / +0.035 ns          +0.136 / +0.034 ns
+tree, ``clk`` insertion at ss     1.688 to 3.272 ns           1.726 to 3.224 ns
+global route overflow             325                         376
+global route, ``clk`` insertion   2.378 to 5.175 ns           1.172 to 2.174 ns
+global route, setup WNS / TNS     -2.738 / -99.939 ns         -4.317 / -4.475 ns
+global route, hold at ff          -0.455 ns                   -0.066 ns
+================================  ==========================  ==========================
+
+Setup after the tree is met for the first time. At global route one path is left over -0.2 ns: ``lane[1].u_lane.ad_product[22]``, where a ``maj3_1`` drives 0.518 pF on a net with one load (7.9 ns of slew), so the router has taken that net far round. Repair on routed lengths would mend it, but the flow skips it while the route overflows.
+
+The clock slew of that tree was then measured at ss on its placement estimate, for every register clock pin, by the cell that drives it. The flops behind clock gates had 2,304 pins over 0.75 ns and 256 between 0.4 and 0.75 ns, and the taps' leaf buffers one pin over 0.4 ns. Commit 2533c16 gives every gated net with more than 8 flops leaf buffers of at most 16 flops. On the same placement its tree has every gated flop under 0.4 ns (9,108 pins behind ``clkbuf_16`` leaves and 46 behind gates under 0.4 ns, one over), with setup +0.129 ns and hold +0.038 ns. The build was moved to 2533c16 and runs its tree, global route and detailed route again.
