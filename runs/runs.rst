@@ -407,3 +407,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 45,205 router violations, 11,969 shorts
      - 640,258 (signoff)
      - clock_first.rst
+   * - build of the phase output register, port buffers and tie cells from a clean clone
+     - 666c30b
+     - global route, 100 extra iterations
+     - -0.120 (placed), +0.136 (tree), -4.317 (global route)
+     - -4.475 (global route)
+     - +0.034 (tree), -0.066 (ff, global route)
+     - 376
+     - \-
+     - 479,958 (synthesis)
+     - clock_first.rst
