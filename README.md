@@ -12,7 +12,7 @@ The latest complete sign-off is the clock-first run (runs/clock_first.rst): the 
 
 The route is what keeps the block from sign-off. Two full routes of the current floorplan (the second release run and the clock-first run) end the flow's eight detailed-route iterations at 41,619 and 45,205 violations, mostly met1 and met2 shorts, on global routes of 325 and 452 overflow. The first release run's placement overflowed by 9,390, and a trial with narrower halos started its detailed route 6.6% worse than the release run. The violations sit where lanes 0 to 2, about 110,000 um2 each after placement, spill out of channel 1 into the gaps, channel 2 and the east strip (runs/detailed_route.rst). The lanes are about twice the plan's estimate. A fix needs a change to the plan after freeze (a floorplan that gives each lane room beside its banks, or smaller lanes) and a new review, and it has not been started.
 
-Three commits after the clock-first run have not yet been through a detailed route: the phase output register (bfe499e), a layer RC table of its own for global-route estimates (ed63b5e), and buffered ports, one tie cell per tied pin and electrical repair with `scan_en` and `test_mode` free (666c30b). A build of 666c30b from a clean clone met setup after the tree for the first time (+0.136 ns, hold +0.034 ns), against -0.389 ns on the release run's tree (runs/clock_first.rst, What follows).
+Four commits after the clock-first run have not yet been through a detailed route: the phase output register (bfe499e), a layer RC table of its own for global-route estimates (ed63b5e), buffered ports, one tie cell per tied pin and electrical repair with `scan_en` and `test_mode` free (666c30b), and leaf buffers under the clock gates (2533c16). A build from a clean clone met setup after the tree for the first time (+0.136 ns and hold +0.034 ns at 666c30b, +0.129 ns and +0.038 ns at 2533c16), against -0.389 ns on the release run's tree, and kept the clock at 1.17 to 2.17 ns at global route (runs/clock_first.rst, What follows).
 
 ## Targets and results
 
