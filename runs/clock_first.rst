@@ -141,4 +141,18 @@ global route, hold at ff          -0.455 ns                   -0.066 ns
 
 Setup after the tree is met for the first time. At global route one path is left over -0.2 ns: ``lane[1].u_lane.ad_product[22]``, where a ``maj3_1`` drives 0.518 pF on a net with one load (7.9 ns of slew), so the router has taken that net far round. Repair on routed lengths would mend it, but the flow skips it while the route overflows.
 
-The clock slew of that tree was then measured at ss on its placement estimate, for every register clock pin, by the cell that drives it. The flops behind clock gates had 2,304 pins over 0.75 ns and 256 between 0.4 and 0.75 ns, and the taps' leaf buffers one pin over 0.4 ns. Commit 2533c16 gives every gated net with more than 8 flops leaf buffers of at most 16 flops. On the same placement its tree has every gated flop under 0.4 ns (9,108 pins behind ``clkbuf_16`` leaves and 46 behind gates under 0.4 ns, one over), with setup +0.129 ns and hold +0.038 ns. The build was moved to 2533c16 and runs its tree, global route and detailed route again.
+The clock slew of that tree was then measured at ss on its placement estimate, for every register clock pin, by the cell that drives it. The flops behind clock gates had 2,304 pins over 0.75 ns and 256 between 0.4 and 0.75 ns, and the taps' leaf buffers one pin over 0.4 ns. Commit 2533c16 gives every gated net with more than 8 flops leaf buffers of at most 16 flops. On the same placement its tree has every gated flop under 0.4 ns (9,108 pins behind ``clkbuf_16`` leaves and 46 behind gates under 0.4 ns, one over), with setup +0.129 ns and hold +0.038 ns. The build was moved to 2533c16 and ran its tree and global route again (``make groute THREADS=12``):
+
+.. code-block:: text
+
+   met1            465420        249948           53.70%             3 /  1 / 298
+   met2            419418        258312           61.59%             1 /  2 / 469
+   met3            334499        141436           42.28%             3 /  1 / 108
+   met4            223671         61772           27.62%             0 /  3 / 131
+   Total          1443008        711468           49.30%             7 /  7 / 1006
+   groute: clk slow sinks 9063 insertion delay 1.172 to 2.532 ns, spread 1.360 ns
+   groute: slow setup WNS 0.000 TNS 0.000 ns, hold WNS 0.000 TNS 0.000 ns
+   groute: fast setup WNS 0.000 TNS 0.000 ns, hold WNS -0.041 TNS -0.087 ns
+   groute: worst setup slack 0.170 ns, worst hold slack -0.041 ns
+
+Setup is met at global route too (+0.170 ns, with the global-route layer table of ed63b5e, which reads about a third less wire capacitance on met1 and met2 than the table of the earlier runs), and hold misses by 41 ps at ff. The overflow is 1,006 against 376 for 666c30b with about the same demand, so the difference lies in where the router's extra iterations ended rather than in the 160 leaf buffers. Its detailed route was started on 14 threads.

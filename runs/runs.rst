@@ -417,3 +417,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - 479,958 (synthesis)
      - clock_first.rst
+   * - the same build with leaf buffers under the clock gates
+     - 2533c16
+     - global route, 100 extra iterations; detailed route started
+     - +0.129 (tree), +0.170 (global route)
+     - 0.000 (global route)
+     - +0.038 (tree), -0.041 (ff, global route)
+     - 1,006
+     - \-
+     - 479,958 (synthesis)
+     - clock_first.rst
