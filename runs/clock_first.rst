@@ -155,4 +155,4 @@ The clock slew of that tree was then measured at ss on its placement estimate, f
    groute: fast setup WNS 0.000 TNS 0.000 ns, hold WNS -0.041 TNS -0.087 ns
    groute: worst setup slack 0.170 ns, worst hold slack -0.041 ns
 
-Setup is met at global route too (+0.170 ns, with the global-route layer table of ed63b5e, which reads about a third less wire capacitance on met1 and met2 than the table of the earlier runs), and hold misses by 41 ps at ff. The overflow is 1,006 against 376 for 666c30b, with slightly less demand (711,468 against 720,548). Where the extra overflow sits was not examined. Its detailed route was started on 14 threads.
+Setup is met at global route too (+0.170 ns, with the global-route layer table of ed63b5e, which reads about a third less wire capacitance on met1 and met2 than the table of the earlier runs), and hold misses by 41 ps at ff. The overflow is 1,006 against 376 for 666c30b, with slightly less demand (711,468 against 720,548). Where the extra overflow sits was not examined. Its detailed route was started on 14 threads, and its first three iterations came out a little above the clock-first run's (167,566, 141,254 and 125,621 violations against 159,646, 131,503 and 118,211). The route had not finished when this record was written, so its later iterations, final stage and sign-off are not recorded here.

@@ -12,7 +12,7 @@ The latest complete sign-off is the clock-first run (runs/clock_first.rst): the 
 
 The route is what keeps the block from sign-off. Two full routes of the current floorplan (the second release run and the clock-first run) end the flow's eight detailed-route iterations at 41,619 and 45,205 violations, mostly met1 and met2 shorts, on global routes of 325 and 452 overflow. The first release run's placement overflowed by 9,390, and a trial with narrower halos started its detailed route 6.6% worse than the release run. The violations sit where lanes 0 to 2, about 110,000 um2 each after placement, spill out of channel 1 into the gaps, channel 2 and the east strip (runs/detailed_route.rst). The lanes are about twice the plan's estimate. A fix needs a change to the plan after freeze (a floorplan that gives each lane room beside its banks, or smaller lanes) and a new review, and it has not been started.
 
-Four commits after the clock-first run have not yet been through a detailed route: the phase output register (bfe499e), a layer RC table of its own for global-route estimates (ed63b5e), buffered ports, one tie cell per tied pin and electrical repair with `scan_en` and `test_mode` free (666c30b), and leaf buffers under the clock gates (2533c16). A build from a clean clone met setup after the tree for the first time (+0.136 ns and hold +0.034 ns at 666c30b, +0.129 ns and +0.038 ns at 2533c16), against -0.389 ns on the release run's tree, and kept the clock at 1.17 to 2.17 ns at global route (runs/clock_first.rst, What follows).
+Four commits after the clock-first run have not yet been through a detailed route: the phase output register (bfe499e), a layer RC table of its own for global-route estimates (ed63b5e), buffered ports, one tie cell per tied pin and electrical repair with `scan_en` and `test_mode` free (666c30b), and leaf buffers under the clock gates (2533c16). A build from a clean clone met setup after the tree for the first time (+0.136 ns and hold +0.034 ns at 666c30b, +0.129 ns and +0.038 ns at 2533c16), against -0.389 ns on the release run's tree, and kept the clock at 1.17 to 2.53 ns at global route, where setup is met at 2533c16 (+0.170 ns). Its detailed route started 5% above the clock-first run's and was not finished when these figures were written (runs/clock_first.rst, What follows).
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Four commits after the clock-first run have not yet been through a detailed rout
 | starting utilization | 45% | 45.03% at freeze; the current netlist fills 40.19% of the frozen outline | floorplan (9913bdd), `scripts/check_floorplan` (1fb41d5) |
 | outline | 1.5 wide to 1 tall, fixed at RTL freeze | core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um | floorplan (9913bdd), doc/floorplan.rst |
 | supply grid | every macro on vccd1 and vssd1 | pass (`grid`, `macros`) | signoff, clock-first run (1fb41d5) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.120 ns (ideal clocks), after the tree +0.136 ns setup and +0.034 ns hold (666c30b); on the release run's tree -0.389 ns, and -3.812 ns setup at global route with the trunk routed first (1fb41d5) | runs/clock_first.rst |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.120 ns (ideal clocks), after the tree +0.136 ns setup and +0.034 ns hold (666c30b); after the tree +0.129 / +0.038 ns and at global route +0.170 ns setup, -0.041 ns hold at ff (2533c16, not yet routed in detail); on the release run's tree -0.389 ns, and -3.812 ns setup at global route with the trunk routed first (1fb41d5) | runs/clock_first.rst |
 | clock insertion delay | at most 3.5 ns | 1.658 to 3.251 ns extracted, worst macro clock pin 3.196 ns (met) | `scripts/insertion_delay.tcl`, clock-first run (1fb41d5) |
 | registers on port paths | within 300 ps of their mean | 0.790 ns of skew extracted at ss, 29 of 88 registers over 0.5 ns (open) | signoff `clocks`, clock-first run (1fb41d5) |
 | global route | no overflow | 452 after 100 extra iterations (open; 325 on the second release run, 9,390 on the first) | clock-first run (1fb41d5) |
