@@ -1,6 +1,6 @@
-=======================
+========================
 Clock trunk routed first
-=======================
+========================
 
 The third routed run takes the second release run's clock tree (``3_cts.odb`` of commit 078b259) through the global-route stage of commit 1fb41d5, which routes the clock trunk and tap nets alone before every other net, and then through the detailed route, the final stage and sign-off. Global placement, placement and the tree are the release run's, byte for byte, so the run shows what the clock-first route changes and nothing else. The stages ran on 14 threads from a copy of the release build.
 
