@@ -147,4 +147,4 @@ Global placement is a stage of its own (``2_1_global.odb``), which stitches the 
 Scan
 ====
 
-After the floorplan every flop is swapped for its scan twin of the same drive, with SCE on ``scan_en``. After global placement the ``clk`` flops are ordered along a serpentine over 136 um bands of the core and cut into chains 0 to 6 of equal length. Chain 7 holds the ``ring_clk`` flops and ends on the falling-edge ``ring_dout`` register. No chain ends on a synchronizer's first stage, because that stage would then drive a port as well as the next flop. The tie cell that held each ``scan_out`` low in the RTL is removed and the port takes the chain's last Q.
+After the floorplan every flop is swapped for its scan twin of the same drive, with SCE on ``scan_en``. After global placement the ``clk`` flops are ordered along a serpentine over 136 um bands of the core and cut into chains 0 to 6 of equal length. Chain 7 holds the ``ring_clk`` flops in the same serpentine order, with the falling-edge ``ring_dout`` register inserted after its nearest rising-edge neighbour and never at either end. The ring flops sit in the north-east corner and the scan pins on the south edge, about 2.5 mm apart, so a falling-edge flop at either end of the chain would have only 2.5 ns of the 22.5 ns port budget left for that wire. The stitching report gives its position in the chain. No chain ends on a synchronizer's first stage, because that stage would then drive a port as well as the next flop. The tie cell that held each ``scan_out`` low in the RTL is removed and the port takes the chain's last Q.

@@ -86,9 +86,13 @@ proc clock_pin {inst} {
 # STITCHING
 # Chains 0 to core_chains-1 share the core flops, cut from one serpentine
 # order over bands of the core so that neighbours in a chain are neighbours
-# on the die. The last chain holds the ring flops and ends on the
-# falling-edge one. No chain ends on a synchronizer's first stage, because
-# that stage would then drive a port as well as the next flop.
+# on the die. The last chain holds the ring flops, with the falling-edge
+# one inside it after its nearest rising-edge neighbour. At either end it
+# would leave 2.5 ns of the 22.5 ns port budget in shift, since the ring
+# pins are far from the scan pins. Behind a rising-edge flop it shifts in
+# the same cycle and acts as a lockup stage, so the chain shifts one cycle
+# fewer than it has flops. No chain ends on a synchronizer's first stage,
+# because that stage would then drive a port as well as the next flop.
 proc serpentine {flops band_height} {
   set keyed {}
   foreach inst $flops {
@@ -114,6 +118,21 @@ proc move_first_stage_from_end {chain pattern} {
     }
   }
   error "scan: every flop of a chain is a synchronizer first stage"
+}
+
+proc nearest_flop {chain inst} {
+  lassign [$inst getLocation] x y
+  set best 0
+  set best_distance ""
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    lassign [[lindex $chain $index] getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc connect_chain {number chain} {
@@ -199,8 +218,11 @@ proc scan_stitch {core_clock ring_clock core_chains first_stage_pattern report} 
     connect_chain $number $chain
     puts $handle "chain $number clock $core_clock length [llength $chain] last [[lindex $chain end] getName]"
   }
-  set chain [concat [serpentine $rising [expr {50 * 2720}]] $falling]
+  set chain [move_first_stage_from_end [serpentine $rising [expr {50 * 2720}]] $first_stage_pattern]
+  set position [expr {[nearest_flop $chain [lindex $falling 0]] + 1}]
+  if {$position == [llength $chain]} { incr position -1 }
+  set chain [linsert $chain $position [lindex $falling 0]]
   connect_chain $core_chains $chain
-  puts $handle "chain $core_chains clock $ring_clock length [llength $chain] last [[lindex $chain end] getName]"
+  puts $handle "chain $core_chains clock $ring_clock length [llength $chain] last [[lindex $chain end] getName] falling $position"
   close $handle
 }
