@@ -29,7 +29,7 @@ Port                          Dir  Width  Edge   Function
 ``test_mode``                 in   1      south  test mode, bypasses reset synchronizers
 ``scan_en``                   in   1      south  scan shift enable
 ``scan_in``                   in   8      south  chain inputs, 0 to 6 on ``clk``, 7 on ``ring_clk``
-``scan_out``                  out  8      south  chain outputs
+``scan_out``                  out  8      south  chain outputs, to be sampled in shift and capture only
 ============================  ===  =====  =====  ====================================================
 
 Both streams follow AXI4-Stream: a transfer happens on a ``clk`` edge with valid and ready both high. The block never lowers ``phase_tvalid`` or changes ``phase_tdata`` and ``phase_tlast`` while a word waits, and ``img_tready`` may fall at any time.
