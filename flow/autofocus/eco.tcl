@@ -76,11 +76,25 @@ puts "eco: $changed instances new or changed, [dict size $touched] nets to route
 global_route -end_incremental
 
 # ROUTE, FILL AND SAVE
-detailed_route \
-  -output_drc $out_dir/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-if {[check_antennas -report_file $out_dir/7_eco.antenna.rpt] > 0} {
-  detailed_route -output_drc $out_dir/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
+# Every iteration revisits each open violation of the block, which took 11
+# to 18 minutes an iteration on a route with 45,000 of them. On a route
+# that is not clean the ECO's route stops after three iterations, and the
+# antenna repair, whose incremental route searches every congested gcell,
+# is left out, as in the routing stage.
+set handle [open $out_dir/5_route.drc.rpt]
+set route_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+set eco_route_options [list -output_drc $out_dir/7_eco.drc.rpt -verbose 1]
+if {$route_violations > 0} {
+  lappend eco_route_options -droute_end_iter 3
+}
+puts "eco: the routed block has $route_violations router violations"
+detailed_route {*}$eco_route_options
+if {$route_violations == 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  if {[check_antennas -report_file $out_dir/7_eco.antenna.rpt] > 0} {
+    detailed_route {*}$eco_route_options
+  }
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
