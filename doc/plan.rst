@@ -169,6 +169,8 @@ Test modes
 
 In ``shift`` and ``capture`` (``test_mode`` = 1) the tester drives both clocks at 20 MHz. It may stop both clocks while it holds a reset, and the block leaves such a reset as it leaves a functional one. There are eight scan chains: chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``, entering at ``scan_in[n]`` and leaving at ``scan_out[n]``. Chain 7 starts and ends on rising-edge flops. The falling-edge ``ring_dout`` register sits inside it behind a rising-edge flop, shifts in the same cycle as that flop and so acts as its lockup stage, and chain 7 shifts one cycle fewer than it has flops. Chains never mix clocks, so no other lockup stage is needed. Every clock gate takes ``scan_en`` as its test enable.
 
+In ``func`` the scan ports are not timed. Each ``scan_in`` reaches only the scan input of its chain's first flop, which ``scan_en`` held low leaves unselected, and ``scan_out`` is sampled by the tester only in ``shift`` and ``capture``. The scan shift check on the final netlist proves the first part: it traces each ``scan_in`` to exactly one scan input and shifts every chain through ``scan_en``.
+
 RTL freeze
 ==========
 
