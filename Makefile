@@ -42,9 +42,9 @@ $(STAMPS)/synth: $(RTL_FILES) flow/synth.tcl $(TECH)/done FORCE
 	$(stamp)
 $(STAMPS)/floorplan: $(SYNTH)/$(TOP).v flow/outline.tcl flow/autofocus/setup.tcl flow/autofocus/floorplan.tcl flow/autofocus/pdn.tcl flow/scan.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
-$(STAMPS)/global: $(BLOCK)/1_floorplan.odb flow/autofocus/global_place.tcl flow/scan.tcl FORCE
+$(STAMPS)/global: $(BLOCK)/1_floorplan.odb flow/autofocus/global_place.tcl flow/scan.tcl flow/autofocus/setup.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
-$(STAMPS)/place: $(BLOCK)/2_1_global.odb flow/autofocus/place.tcl flow/fanout.tcl FORCE
+$(STAMPS)/place: $(BLOCK)/2_1_global.odb flow/autofocus/place.tcl flow/fanout.tcl flow/autofocus/setup.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/place-report: $(BLOCK)/2_place.odb flow/report_place.tcl scripts/layout_picture.py FORCE
 	$(stamp)

@@ -4,7 +4,7 @@ STAGE_LIBRARY := flow/common.tcl flow/stages.tcl flow/layer_rc.tcl flow/margins.
 RUN_STAGE = OUT_DIR=$(BLOCK) $(OPENROAD) -threads $(THREADS) -no_init -exit
 
 # CONTENT STAMPS
-$(STAMPS)/cts: $(BLOCK)/2_place.odb flow/cts.tcl flow/$(TOP)/clock.tcl $(STAGE_LIBRARY) $(SDC) FORCE
+$(STAMPS)/cts: $(BLOCK)/2_place.odb flow/cts.tcl flow/$(TOP)/clock.tcl flow/fanout.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/groute: $(BLOCK)/3_cts.odb flow/groute.tcl flow/layer_rc_groute.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
