@@ -133,6 +133,30 @@ Both scripts were run again on the clock tree database of the write-register pla
 
 ``scripts/reset_sim`` passed on the synthesized netlist (9 s) and on the same clock tree database (13 s).
 
+Chain 7 and the shift budget
+============================
+
+On the clock-first run, ``scan_out[7]`` missed its shift-mode budget by 3.153 ns after extraction. Chain 7 ended on the falling-edge ``ring_dout`` register, which launches 25 ns into the 50 ns shift period, and the 22.5 ns output budget then leaves 2.5 ns for the wire from the ring pins in the north-east corner to the scan pins on the south edge, about 2.5 mm. The same wire rules out a falling-edge flop at the head of the chain.
+
+Since commit fb4a0f1 the stitching orders the ring flops along the same serpentine as the other chains and inserts the falling-edge flop after its nearest rising-edge neighbour, never at either end. Behind a rising-edge flop it takes that flop's new value half a period later and passes it on at the next rising edge, so the pair shifts as one stage and chain 7 shifts one cycle fewer than its 92 flops. The stitching report gives its position (``falling 67``), and ``scripts/scan_shift`` builds its model of the chain from it.
+
+The left column is the clean-clone build of commit 2533c16, the right one a trial worktree that ran ``make global place`` with the new stitching on the same synthesized netlist. Timing is shift mode at placement (ss, placement parasitics):
+
+=====================================  =======================  ============================
+Figure                                 ends on ``ring_dout``    ``ring_dout`` at position 67
+=====================================  =======================  ============================
+chain 7 last flop                      ``ring_dout`` (falling)  ``request_data[5]`` (rising)
+shift setup slack to ``scan_out[7]``   -2.274 ns                +24.272 ns
+shift setup slack from ``scan_in[7]``  +24.981 ns               +24.981 ns
+placed func WNS                        -0.120 ns                -0.120 ns
+``scripts/check_floorplan``            FAIL (chain 7 rule)      pass
+``scripts/scan_shift``                 FAIL (3 problems)        pass, chain 7 7,699 strobes
+=====================================  =======================  ============================
+
+The scan shift run on the new stitching took 250 s on the globally placed database. Two bad inputs were tried, and both runs exited with 1: the new stitching with its report changed to ``falling 66`` (the structure check fails, while the simulation of chain 7 alone still passes, since a lockup stage behaves the same anywhere behind a rising-edge flop), and the old stitching with its old report (the chain ends on a falling-edge flop, and 1,934 of 7,697 strobes differ).
+
+Not checked: the new chain 7 after the tree and routing, and the links into and out of ``ring_dout`` in shift, which have half a period each.
+
 Not checked
 ===========
 
