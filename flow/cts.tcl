@@ -15,7 +15,7 @@ estimate_parasitics -placement
 build_clock_tree
 set_propagated_clock [all_clocks]
 detailed_placement
-balance_port_registers
+raise_early_branches
 estimate_parasitics -placement
 report_tree cts_tree
 

@@ -13,7 +13,8 @@ set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_tap_inverter sky130_fd_sc_hd__clkinv_8
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8}
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_size 32
+set clock_leaf_size 24
+set clock_leaf_span 150.0 ;# um, half perimeter
 set clock_gate_sinks 32
 set clock_gate_leaf_size 16
 set clock_cluster_size 30
@@ -499,16 +500,28 @@ proc split_clock_gates {max_sinks} {
 # only the ring_clk tree below its entry buffer.
 proc build_clock_tree {} {
   global clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter clock_locked
-  global clock_leaf_buffer clock_leaf_size clock_gate_sinks clock_gate_leaf_size
+  global clock_leaf_buffer clock_leaf_size clock_leaf_span clock_gate_sinks clock_gate_leaf_size
   set detached [detach_macro_clocks]
   split_clock_gates $clock_gate_sinks
   insert_entry_buffers ring_clk
   # A gate's own output drove up to 32 flops on the clock-first run, and
   # those flops had 0.75 ns of clock slew at ss against 0.4 ns behind the
-  # taps' leaf buffers, so a gated net gets smaller leaves.
+  # taps' leaf buffers, so a gated net gets smaller leaves. Sign-off holds
+  # clock slew to 150 ps at tt, which 378 pins missed at the global route
+  # of commit 2533c16, behind leaves whose flops were spread along a strip
+  # or a lane, so every leaf is also held to a span.
+  # Every leaf gets a buffer of its own at its flops, since a tap driver
+  # sits at its station and a gate's output is weak. A gate's leaves,
+  # held to a span, spread over the sequencer, and the gate driving them
+  # all put its flops 0.35 ns later than any tap's, so a gate drives one
+  # buffer above its leaves.
+  set span [expr {round($clock_leaf_span * [[ord::get_db_block] getDbUnitsPerMicron])}]
   foreach net [build_clock_trunk clk] {
-    set size [expr {[[[$net getFirstOutput] getInst] findITerm GCLK] ne "NULL" ? $clock_gate_leaf_size : $clock_leaf_size}]
-    build_fanout_tree [$net getName] $size $clock_leaf_buffer
+    if {[[[$net getFirstOutput] getInst] findITerm GCLK] ne "NULL"} {
+      build_fanout_tree [$net getName] $clock_gate_leaf_size $clock_leaf_buffer $span 2
+    } else {
+      build_fanout_tree [$net getName] $clock_leaf_size $clock_leaf_buffer $span 1
+    }
   }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -clk_nets ring_clk_entry \
@@ -522,13 +535,7 @@ proc build_clock_tree {} {
 }
 
 # PORT REGISTERS
-# Sign-off holds the clk registers on port paths to within 300 ps of their
-# mean arrival. The phase stream's registers sit near the east station and
-# were clocked up to 1.3 ns before the image stream's in the west strip, so
-# each early one gets a clock buffer in front of it, a round at a time,
-# until all are within clock_port_window of the first round's latest.
-set clock_port_window 0.15 ;# ns
-set clock_port_buffer sky130_fd_sc_hd__clkbuf_2
+# The clk registers on the image and phase stream paths.
 set clock_port_patterns {img_* phase_*}
 
 proc port_register_clock_pins {} {
@@ -551,40 +558,83 @@ proc port_register_clock_pins {} {
   return [lsort -unique $pins]
 }
 
-proc balance_port_registers {} {
-  global clock_port_window clock_port_buffer
-  set pins [port_register_clock_pins]
-  if {![llength $pins]} { error "clock: no registers on the port paths" }
-  for {set round 0} {$round < 8} {incr round} {
+# EARLY BRANCHES
+# Sign-off also holds the port registers to within 500 ps of the mean
+# arrival of every register of the clock, and the image and phase stream
+# registers sit at the far ends of the trunk, about 0.45 ns above that mean
+# on the tree of commit 2533c16. Each branch (a tap driver or a clock gate)
+# whose earliest sink comes before a floor below the latest port register
+# therefore gets a clock buffer in front of it, a round at a time. That
+# raises the mean and narrows the skew, and the latest sink stays where it
+# was.
+set clock_floor_window 0.35 ;# ns below the latest port register
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+
+proc clock_branch {pin branches} {
+  upvar $branches found
+  set net [get_nets -of_objects $pin]
+  set key [get_full_name $net]
+  if {[dict exists $found $key]} { return [dict get $found $key] }
+  set branch ""
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver ne ""} {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[get_pins -quiet $name/GCLK] ne ""} {
+      set branch [get_pins $name/CLK]
+    } elseif {[regexp {^clk_tap_.*_driver$} $name]} {
+      set branch [get_pins $name/A]
+    } elseif {[regexp {_fanout_\d+_\d+_buffer$} $name]} {
+      set branch [clock_branch [get_pins $name/A] found]
+    }
+  }
+  dict set found $key $branch
+  return $branch
+}
+
+proc raise_early_branches {} {
+  global clock_floor_window clock_delay_buffer
+  set ports [port_register_clock_pins]
+  for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
     set latency [dict create]
     foreach item [clock_sink_latencies slow] {
       lassign $item pin clock value
-      dict set latency $pin $value
+      if {$clock eq "clk"} { dict set latency $pin $value }
     }
-    set values {}
-    foreach pin $pins {
-      if {![dict exists $latency $pin] || [dict get $latency $pin] eq ""} { error "clock: no clock arrival at $pin" }
-      lappend values [dict get $latency $pin]
+    if {$round == 0} {
+      set floor [expr {[tcl::mathfunc::max {*}[lmap pin $ports { dict get $latency $pin }]] - $clock_floor_window}]
     }
-    set latest [tcl::mathfunc::max {*}$values]
-    set earliest [tcl::mathfunc::min {*}$values]
-    puts [format "clock: port registers round %d, %d clock pins at %.3f to %.3f ns" $round [llength $pins] $earliest $latest]
-    if {$round == 0} { set target $latest }
-    set early [dict create]
-    foreach pin $pins value $values {
-      if {$value >= $target - $clock_port_window} continue
-      dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    set branches [dict create]
+    set earliest [dict create]
+    dict for {pin value} $latency {
+      set branch [clock_branch [get_pins $pin] branches]
+      if {$branch eq ""} continue
+      set name [get_full_name $branch]
+      if {![dict exists $earliest $name] || $value < [dict get $earliest $name]} { dict set earliest $name $value }
     }
-    if {![dict size $early]} return
+    set values [dict values $latency]
+    set total 0.0
+    foreach value $values { set total [expr {$total + $value}] }
+    set mean [expr {$total / [llength $values]}]
+    puts [format "clock: early branches round %d, floor %.3f ns, sinks %.3f to %.3f ns, mean %.3f ns" $round $floor \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+    # Each delay buffer sits at its branch, so that the branch's own driver
+    # still drives the wire to it and the buffer only a short stub.
     set count 0
-    dict for {net loads} $early {
-      set name [regsub -all {[^A-Za-z0-9_]} $net _]_port$round
-      insert_buffer -buffer_cell $clock_port_buffer -load_pins [get_pins $loads] -net_name $name -buffer_name ${name}_buffer
-      incr count [llength $loads]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {name value} $earliest {
+      if {$value >= $floor} continue
+      set cell [get_cells -of_objects [get_pins $name]]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      set net_name [regsub -all {[^A-Za-z0-9_]} [get_full_name $cell] _]_delay$round
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name] -net_name $net_name \
+        -buffer_name ${net_name}_buffer -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+      incr count
     }
-    puts "clock: $count port register clock pins moved behind [dict size $early] buffers"
+    if {$count == 0} return
+    puts "clock: $count branches delayed"
     detailed_placement
   }
-  puts "clock: port registers not within the window after 8 rounds"
+  puts "clock: early branches still below the floor after 10 rounds"
 }
