@@ -117,7 +117,7 @@ The supplies are ``vccd1`` and ``vssd1``, the names of the macros' own supply pi
 Clock plan
 ==========
 
-``clk`` enters at the gap mouth described above. The tree is laid out from the macro positions: a trunk of inverters runs north up the bank1 to bank2 gap to channels 1 and 2, and out along both channels, to the east strip, to the north strip through the gap between the bank3 macros and to the mouth of the read gap. Taps every 250 um along these routes feed one level of leaf buffers. Its sinks include the 20 macro clock pins, which are balanced with the flops, and the insertion delay must stay at or below 3.5 ns at every sink at the slow corner. The farthest sinks are those of ``ingest`` and ``normalize`` in the north-west corner, about 3 mm from the pin. ``ring_clk`` enters on the north edge near the east end, above ``config_ring`` in the north-east corner, and drives that unit alone.
+``clk`` enters at the gap mouth described above. The tree is laid out from the macro positions: a trunk of inverters runs north up the bank1 to bank2 gap to channels 1 and 2, and out along both channels, to the east strip, to the north strip through the gap between the bank3 macros and to the mouth of the read gap. Taps every 250 um along these routes feed one level of leaf buffers, and clock buffers in front of the taps and gates nearest the pin delay them to within 0.35 ns of the latest port register. Its sinks include the 20 macro clock pins, which are balanced with the flops, and the insertion delay must stay at or below 3.5 ns at every sink at the slow corner. The farthest sinks are those of ``ingest`` and ``normalize`` in the north-west corner, about 3 mm from the pin. ``ring_clk`` enters on the north edge near the east end, above ``config_ring`` in the north-east corner, and drives that unit alone.
 
 Placement
 =========
