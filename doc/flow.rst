@@ -133,7 +133,7 @@ Clock tree
 * Ten stations in the gaps and channels, each driven by one ``clkinv_16`` on a bare wire from its parent: the junctions of the bank1 to bank2 gap with channels 1 and 2, the far ends of both channels, the east strip, the north strip and the mouth of the read gap between the line buffers.
 * 40 taps every 250 um along the channels, in the row gaps, the row C gaps and the north strip. A tap's driver sits at its station. Every flop joins its nearest tap, and each tap's flops are grouped by halving their box until a group holds at most 24 and spans at most 150 um (half perimeter), with one ``clkbuf_16`` at the centre of each group, even where the tap has one group only.
 * Clock gates hang on their station's net. A gate with more than 32 flops is copied, each copy taking a group of its flops with the same enable and test enable. A gate with more than 8 flops drives one ``clkbuf_16``, which drives leaves of at most 16 flops and 150 um each. Driving up to 32 flops from its own output, a gate left more than 0.75 ns of clock slew at ss on most of its flops. Driving its span-limited leaves itself, a gate's wire spread over the sequencer and its flops came 0.35 ns later than any tap's. The sign-off limit on clock slew is 150 ps at tt, and at the tree stage 4 clock pins miss it, against 680 with leaves of 32 flops and no span.
-* Sign-off holds the registers on port paths to within 500 ps of the mean arrival of every register of the clock, and the image and phase stream registers sit at the far ends of the trunk. After the leaves are built, every branch (a tap's driver or a clock gate) whose earliest sink comes more than 0.35 ns before the latest port register gets a ``clkbuf_2`` in front of it, beside it, a round at a time, until none is early. On the placement of commit 2533c16 that took about 200 buffers in seven rounds and moved the tree from 1.73 to 3.24 ns (mean about 2.5 ns) to 2.72 to 3.41 ns (mean 2.91 ns), with the port registers at 2.85 to 3.12 ns.
+* Sign-off holds the registers on port paths to within 500 ps of the mean arrival of every register of the clock, and the image and phase stream registers sit at the far ends of the trunk. After the leaves are built, every branch (a tap's driver or a clock gate) whose earliest sink comes more than 0.35 ns before the latest port register gets a ``clkbuf_2`` in front of it, beside it, a round at a time, until none is early. On the placement of commit 2533c16 that took about 200 buffers in seven rounds and moved the tree from 1.73 to 3.24 ns (mean 2.58 ns, port registers 2.98 to 3.09 ns) to 2.72 to 3.41 ns (mean 2.91 ns, port registers at most 3.12 ns).
 * Tap and gate drivers below an odd number of inverters are inverters themselves, so that every flop sees the clock in phase.
 * The 20 SRAM clock pins are taken off ``clk`` while the tree is built and then join the leaf net whose driver is nearest to them.
 * Every clock net keeps the default routing rule. With a double-spacing rule on the trunk nets, the global router took the rule off one congested net after another (GRT-0273) and started its extra iterations again each time, so a route did not finish (runs/global_route.rst).
