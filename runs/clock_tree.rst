@@ -155,3 +155,26 @@ The full stage (``make cts``, 4 threads, 116 s) on the placement of commit 26a14
    insertion_delay: PASS
 
 The insertion delay meets the limit on the placement estimate with 0.23 ns to spare. It has not been measured on extracted parasitics, because no routed database exists yet, so the own check on the final database has not run.
+
+Leaf spans and early branches
+=============================
+
+The clock-first run's sign-off left two clock items open: 2,924 clock pins over the 150 ps slew limit at tt, and the port registers 0.790 ns from the mean arrival (limit 0.5 ns). Commit 2533c16 fixed the gated flops' slew. Its tree, measured here on its own tree stage (ss and tt, placement estimate), still had 680 clock pins over 150 ps at tt, behind leaves whose 25 to 32 flops were spread along a strip or a lane. Sign-off's mean is that of every register of the clock (``at_mean_arrival``), 2.58 ns on that tree, while the image and phase stream registers sat at 2.98 to 3.09 ns at the far ends of the trunk. The scan chains' end flops counted as port registers too until commit 3c5a242, wherever the stitching had put them.
+
+Commit c886aa6 changes the tree in three ways. Leaves are held to 24 flops and a half perimeter of 150 um, and every tap and gate gets a leaf buffer at its flops. A gate drives one buffer, which drives its leaves. Every tap driver or gate whose earliest sink comes more than 0.35 ns before the latest port register gets a ``clkbuf_2`` beside it, a round at a time. The port register balance, which delayed the early port registers towards the latest one, is gone, since it moved them away from the mean.
+
+The trials below each ran ``flow/cts.tcl`` alone (3 or 4 threads) on the placement of the scan trial worktree, which is that of commit 2533c16 with chain 7 restitched. Figures are at ss (insertion) and tt (slew) on placement parasitics.
+
+======================================================  ==============  ==========  ===============  ================
+Tree                                                    clk at ss (ns)  mean (ns)   over 150 ps, tt  setup / hold (ns)
+======================================================  ==============  ==========  ===============  ================
+2533c16 (release build's own tree)                      1.726 to 3.214  2.580       680              +0.129 / +0.038
+span 150 um, ``clkbuf_1`` at the driver, port balance   2.726 to 4.058  not taken   not taken        +0.232 / -0.431
+span, ``clkbuf_2`` at the branch, no balance            2.712 to 3.599  2.926       94               +0.244 / +0.014
+gates with their leaves held to a count only            2.736 to 3.108  2.917       373              +0.107 / +0.045
+gate drives one buffer above span-limited leaves of 16  2.718 to 3.407  2.905       4                +0.297 / +0.042
+======================================================  ==============  ==========  ===============  ================
+
+In the second row each ``clkbuf_1`` sat at the driver and drove the whole wire to its branch, at 0.7 ns of slew, and hold repair could not keep up. In the third, a copy of the sequencer's arrival gate drove ten span-limited leaves across the sequencer, with 1.07 ns of slew on its output, and its flops were the latest sinks at 3.60 ns. The last row is the commit. Its latest sink is still behind that gate, now through one buffer (3.41 ns), which leaves 0.09 ns to the 3.5 ns limit before extraction. About 200 delay buffers went in over seven rounds.
+
+Not checked: any of these trees on extracted parasitics. The first routed run of c886aa6 is in the run table.
