@@ -16,6 +16,7 @@ set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_size 24
 set clock_leaf_span 150.0 ;# um, half perimeter
 set clock_gate_sinks 32
+set clock_gate_span 300.0 ;# um, half perimeter
 set clock_gate_leaf_size 16
 set clock_cluster_size 30
 set clock_cluster_diameter 100
@@ -441,11 +442,11 @@ proc build_clock_trunk {port} {
 }
 
 # CLOCK GATE COPIES
-# A gate that clocks more than clock_gate_sinks flops is copied, and the
-# copies share its enable and test enable. Each copy takes a group of flops
-# found by halving their box, and sits at the group's centre, so that it
-# drives its flops directly.
-proc split_clock_gates {max_sinks} {
+# A gate that clocks more than clock_gate_sinks flops, or flops spread over
+# more than clock_gate_span, is copied, and the copies share its enable and
+# test enable. Each copy takes a group of flops found by halving their box,
+# and sits at the group's centre, next to its leaves.
+proc split_clock_gates {max_sinks max_span} {
   set block [ord::get_db_block]
   set clones 0
   foreach inst [$block getInsts] {
@@ -459,10 +460,11 @@ proc split_clock_gates {max_sinks} {
       if {!$found} { lassign [[$iterm getInst] getLocation] x y }
       lappend points [list $iterm $x $y]
     }
-    if {[llength $points] <= $max_sinks} continue
+    set groups [split_by_location $points $max_sinks $max_span]
+    if {[llength $groups] == 1} continue
     set master [$inst getMaster]
     set number 0
-    foreach group [split_by_location $points $max_sinks] {
+    foreach group $groups {
       set sum_x 0
       set sum_y 0
       foreach point $group {
@@ -500,9 +502,12 @@ proc split_clock_gates {max_sinks} {
 # only the ring_clk tree below its entry buffer.
 proc build_clock_tree {} {
   global clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter clock_locked
-  global clock_leaf_buffer clock_leaf_size clock_leaf_span clock_gate_sinks clock_gate_leaf_size
+  global clock_leaf_buffer clock_leaf_size clock_leaf_span clock_gate_sinks clock_gate_span clock_gate_leaf_size
   set detached [detach_macro_clocks]
-  split_clock_gates $clock_gate_sinks
+  # A copy of the sequencer's arrival gate clocked its flops across the
+  # sequencer through one buffer and ten leaves, and they were the latest
+  # sinks, at 3.77 ns on the global route of commit c886aa6.
+  split_clock_gates $clock_gate_sinks [expr {round($clock_gate_span * [[ord::get_db_block] getDbUnitsPerMicron])}]
   insert_entry_buffers ring_clk
   # A gate's own output drove up to 32 flops on the clock-first run, and
   # those flops had 0.75 ns of clock slew at ss against 0.4 ns behind the
