@@ -427,3 +427,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - 479,958 (synthesis)
      - clock_first.rst
+   * - third release build, routed and signed off
+     - 2533c16 (clean clone)
+     - GDS and signoff run (SIGNOFF OPEN, 22 checks pass)
+     - -2.885 (func, extracted), -3.779 (shift)
+     - -21.249 (final, ss)
+     - +0.016 (met in every mode and corner)
+     - 1,006
+     - 50,714 router violations, 13,265 shorts
+     - 646,319 (signoff)
+     - release3.rst
