@@ -151,7 +151,7 @@ Repair and routing
 * Setup repair uses the ``place`` list and the stage's margin, and hold repair the ``hold`` list with a margin of 50 ps at the fast corner. Every repair sees both corners.
 * Setup repair at placement sizes cells, swaps pins and clones gates, but does not rebuffer. Rebuffering strung about 40 ``buf_1`` cells along one carry path at a single spot, and legalization spread them into a path 7 ns longer than the one that it had repaired.
 * ``conb_1`` gets one site of padding on each side before each legalization, because it breaks npc.2 beside some cells.
-* The clock trunk and tap nets are routed first and alone, globally and in detail, while every other net's pins are taken off their nets. The global route of the signals then leaves the trunk's wires as they are. Routed together with the signals, the trunk detoured round the congested gap above the ``clk`` pin.
+* The nets typed ``CLOCK`` are routed first and alone, globally and in detail, while every other net's pins are taken off their nets. The global route of the signals then leaves their wires as they are. Routed together with the signals, the trunk detoured round the congested gap above the ``clk`` pin. The tree stage types every ``clk`` net that drives a clock buffer or gate, from the trunk down to the nets above the leaves, and leaves the leaf nets to the signal route.
 * Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 10% and 5% on met1 and met2 and none above, and 100 extra iterations. Heavier reductions sent more nets straight over the macros, where there is no track. They are set in the global-route stage, because the placer reads them too and would inflate the cells.
 * The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths and antenna repair run only on a route without overflow: each of their changes re-routes with the rip-up iterations. On an overflowing route antenna repair ran for over an hour in the router's search for nets near congested gcells, and an incremental route after a repair that changed nothing had not ended after 22 minutes.
 * With overflow left, detailed routing on met1 to met4 stops after 8 iterations. Antenna diodes are inserted after detailed routing with a ratio margin of 10%, followed by one more route, only when the route is clean.

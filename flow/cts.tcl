@@ -16,6 +16,7 @@ build_clock_tree
 set_propagated_clock [all_clocks]
 detailed_placement
 raise_early_branches
+mark_clock_nets clk
 estimate_parasitics -placement
 report_tree cts_tree
 

@@ -643,3 +643,36 @@ proc raise_early_branches {} {
   }
   puts "clock: early branches still below the floor after 10 rounds"
 }
+
+# CLOCK NET TYPE
+# The global-route stage routes the nets typed CLOCK alone and first. Only
+# the trunk and taps were typed so, and on the global route of commit
+# 92114c6 the output of one copy of a lane's vector-copy gate took a detour
+# with the signals that put its flops 0.7 ns later than at the tree stage
+# (3.64 ns). Every net of the clk tree that drives a clock buffer or gate
+# is therefore typed CLOCK. The leaf nets are left to the signal route:
+# typed as well, they raised the overflow from 1,751 to 4,305.
+proc mark_clock_nets {port} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm $port] getNet]]
+  set marked 0
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_tree_buffer $inst] && [$inst findITerm GCLK] eq "NULL"} continue
+      if {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} continue
+      set drives_tree 1
+      set next [[output_iterm $inst] getNet]
+      if {$next ne "NULL"} { lappend pending $next }
+    }
+    if {$drives_tree && [$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+  }
+  puts "clock: $marked $port tree nets typed CLOCK"
+}
