@@ -177,4 +177,24 @@ gate drives one buffer above span-limited leaves of 16  2.718 to 3.407  2.905   
 
 In the second row each ``clkbuf_1`` sat at the driver and drove the whole wire to its branch, at 0.7 ns of slew, and hold repair could not keep up. In the third, a copy of the sequencer's arrival gate drove ten span-limited leaves across the sequencer, with 1.07 ns of slew on its output, and its flops were the latest sinks at 3.60 ns. The last row is the commit. Its latest sink is still behind that gate, now through one buffer (3.41 ns), which leaves 0.09 ns to the 3.5 ns limit before extraction. About 200 delay buffers went in over seven rounds.
 
-Not checked: any of these trees on extracted parasitics. The first routed run of c886aa6 is in the run table.
+On the global route
+===================
+
+The tree stage's placement estimate did not tell the trees apart where it mattered. On the global route of commit 92114c6, one copy of a lane's vector-copy gate had its flops at 2.89 to 2.94 ns at the tree stage and up to 3.64 ns on the global route, because the gate's output net took a detour with the signals. The global-route stage routes only the nets typed ``CLOCK`` first and alone, and only the trunk and taps were typed so. Commit 39befdd types every ``clk`` net that drives a clock buffer or gate.
+
+The figures below are the global-route stage of each tree on the same placement (trial worktrees, 3 to 6 threads; the 2533c16 row is that commit's own build, whose placement differs only in chain 7), timed with that stage's layer table on global-route parasitics (``estimate_parasitics -global_routing``). On the clock-first run this estimate gave the clock 1.662 to 3.252 ns against 1.658 to 3.251 ns extracted, and on commit 2533c16 a latest sink of 3.274 ns against 3.325 ns extracted, so it tracks extraction within about 0.05 ns. Overflow is the congestion report's, and setup and hold are the stage's own report at ss and ff.
+
+=====================================  ========  ==============  =========  ===================  ===============  =================
+Tree                                   overflow  clk at ss (ns)  mean (ns)  port registers (ns)  over 150 ps, tt  setup / hold (ns)
+=====================================  ========  ==============  =========  ===================  ===============  =================
+2533c16                                1,006     1.689 to 3.274  2.572      2.92 to 3.05         378              +0.170 / -0.041
+c886aa6                                962       2.699 to 3.769  2.895      not taken            not taken        -1.236 / -0.331
+92114c6 (gates copied by span)         1,751     2.784 to 3.637  2.958      2.947 to 2.968       3                -0.351 / -0.125
+every tree net typed CLOCK             4,305     2.785 to 3.184  2.947      2.945 to 2.967       3                -0.668 / -0.022
+the same without delay buffers         4,469     1.716 to 3.198  2.738      not taken            not taken        -1.223 / +0.049
+39befdd (nets above the leaves typed)  2,628     2.784 to 3.195  2.947      2.944 to 2.968       2                -0.093 / -0.006
+=====================================  ========  ==============  =========  ===================  ===============  =================
+
+Typing the leaf nets as well brought the clock in just as well but more than doubled the overflow, since 800 short leaf nets then take their tracks before the signals. Without the delay buffers the tree is back to a 1.5 ns spread, and the port registers would sit 0.23 ns above a mean of 2.738 ns. The commit keeps the delay buffers and types the nets above the leaves. Its overflow of 2,628 against 1,006 on 2533c16 is a cost whose size is uncertain, since near-identical placements have differed by that much before.
+
+Not checked: any of these trees through the detailed route and extraction. The detailed route of c886aa6 was stopped within minutes, and that of 92114c6 after two iterations (185,173 and 158,083 violations, against 167,566 and 141,254 on 2533c16), when its global route showed the insertion-delay miss.
