@@ -17,7 +17,7 @@ Commits after the third release build, not yet through a complete sign-off:
 - fb4a0f1: chain 7 keeps the falling-edge `ring_dout` register inside it, so it ends on a rising-edge flop. At placement the shift-mode slack to `scan_out[7]` goes from -2.274 to +24.272 ns (runs/scan_and_reset.rst).
 - 3c5a242 and 3bb615a: the scan ports are out of setup timing in `func`, where `scan_en` holds every flop on its D input. On the third release build's layout, port skew then passes in every mode and corner (0.441 ns at ss against 0.5).
 - 54238e4: the placement stamps take the constraints and flow library that those stages read.
-- c886aa6 and 92114c6: clock leaves held to a 150 um span, a buffer below each gate, gates copied by span, and delay buffers in front of the early branches. At the tree stage 4 clock pins miss the 150 ps slew limit at tt (680 on 2533c16's tree) and the tree spans 2.81 to 3.20 ns, but on the global route of 92114c6 the latest sink is estimated at 3.64 ns, over the 3.5 ns insertion limit (runs/clock_tree.rst).
+- c886aa6, 92114c6 and 39befdd: clock leaves held to a 150 um span, a buffer below each gate, gates copied by span, delay buffers in front of the early branches, and every net above the leaves routed with the trunk. On its global route (an estimate that came within 0.05 ns of extraction on two earlier runs) the clock spans 2.78 to 3.20 ns, the port registers sit within 0.03 ns of the mean, and 2 clock pins miss the 150 ps slew limit at tt (378 on 2533c16's global route, 501 extracted). The global route overflows by 2,628 (runs/clock_tree.rst).
 - 2646cb6: the ECO stage's route stops after three iterations on a route that is not clean.
 
 ## Targets and results
@@ -34,7 +34,7 @@ Commits after the third release build, not yet through a complete sign-off:
 | outline | 1.5 wide to 1 tall, fixed at RTL freeze | core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um | floorplan (9913bdd), doc/floorplan.rst |
 | supply grid | every macro on vccd1 and vssd1 | pass (`grid`, `macros`) | signoff, third release build (2533c16) |
 | core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.120 ns (ideal clocks); after the tree +0.129 ns setup and +0.038 ns hold, at global route +0.170 ns and -0.041 ns hold at ff, extracted -2.885 ns on 18 detoured endpoints (2533c16); after the tree of 92114c6 +0.156 / +0.033 ns | third release build (2533c16), runs/release3.rst, runs/clock_tree.rst |
-| clock insertion delay | at most 3.5 ns | 1.688 to 3.325 ns extracted, worst at `bank0_imag`'s clock pin (met); the tree of 92114c6 is estimated at 3.64 ns on its global route (open) | `scripts/insertion_delay.tcl`, third release build (2533c16); runs/clock_tree.rst |
+| clock insertion delay | at most 3.5 ns | 1.688 to 3.325 ns extracted, worst at `bank0_imag`'s clock pin (met); the tree of 39befdd is estimated at 2.78 to 3.20 ns on its global route | `scripts/insertion_delay.tcl`, third release build (2533c16); runs/clock_tree.rst |
 | registers on port paths | within 500 ps of the mean arrival (3% of the period with macros) | 0.759 ns at ss, 2 of 78 over, both scan chain ends; 0.441 ns and none over with the constraints of 3bb615a (met) | signoff `clocks`, third release build (2533c16), runs/release3.rst |
 | global route | no overflow | 1,006 after 100 extra iterations (open; 452 on the clock-first run, 325 on the second release run) | third release build (2533c16) |
 | scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist | `scripts/scan_shift`, third release build (2533c16) |
@@ -82,7 +82,7 @@ Model and cases:
 
 - Routing: three full routes of the current floorplan end the flow's eight detailed-route iterations with 41,619 to 50,714 violations, still falling by 10% to 17% an iteration. The flow caps the detailed route at eight iterations while the global route overflows, and repair and antenna repair are skipped there, so the routed block carries the shorts and the unrepaired slews into sign-off. Lanes 0 to 2 need about 332,000 um2 after placement where channel 1 has about 306,000 um2 of rows, so they spill into the gaps, channel 2 and the east strip, and the violations sit there (runs/detailed_route.rst, runs/release3.rst). After the tree the lanes are about 113,000 um2 each, 450,000 um2 of the block's 646,000, where the plan counted about half of 38,000 cells for all four. Giving each lane room beside its banks, or smaller lanes, changes the plan's floorplan or the lane RTL after freeze and needs the review again. It has not been started.
 - Timing: on the third release build the func misses are on detoured nets, which only a clean route or the ECO stage can mend. The ECO stage (`make eco`) has not been run, because its route on a block with 50,000 violations would take hours even with its cap of three iterations. The shift-mode miss to `scan_out[7]` is answered by the new chain 7 order, measured at placement only.
-- Clocks: the tree of 92114c6 answers the clock slew at tt (4 pins over at the tree stage, against 501 extracted on 2533c16), but its global route puts the latest sink at an estimated 3.64 ns, over the 3.5 ns insertion limit, while 2533c16's tree met it at 3.325 ns extracted. Port skew passes without the new tree once the scan ports are out of timing.
+- Clocks: the tree of 39befdd answers the clock slew at tt and keeps the insertion delay under 3.5 ns on its global route's estimate, but it has not been through a detailed route and extraction. Port skew passes on 2533c16's routed tree too, once the scan ports are out of timing.
 - Requirement 4: the global-route table of ed63b5e holds capacitance within 6.0% of extraction on two routes that it was not fitted on, but slack on the routed block differs by up to 3.3 ns where the router detoured nets. It can be judged only on a clean route.
 - Size: 53,344 cells at four lanes against the requirements' estimate of about 38,000; the locked limits plan 76,000 (pending row `planned_cells`). The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
 - Mutants: the bars are met (26 of 30, 17 of 20); the survivors are described in runs/mutants.rst.
