@@ -14,8 +14,8 @@ set start [clock seconds]
 
 # PARASITICS
 # Sign-off's own extraction is used where it exists, else the flow's.
-foreach corner {slow fast} {
-  set spef build/signoff/$top/parasitics/$corner.spef
+foreach {corner signoff_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  set spef build/signoff/$top/parasitics/$signoff_corner.spef
   if {![file exists $spef]} { set spef $out_dir/6_final.$corner.spef }
   read_spef -corner $corner $spef
   puts "eco: $corner parasitics from $spef"
@@ -73,7 +73,9 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: $changed instances new or changed, [dict size $touched] nets to route again"
-global_route -end_incremental
+# The block's global route overflows, so the incremental route must accept
+# congestion, or it stops the round.
+global_route -end_incremental -allow_congestion
 
 # ROUTE, FILL AND SAVE
 # Every iteration revisits each open violation of the block, which took 11
