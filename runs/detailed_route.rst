@@ -108,6 +108,25 @@ A second probe ran the detailed router again on the saved ``5_route.odb`` (6 thr
 
 The probe was stopped there to land this record.
 
+Tracks against wire
+===================
+
+The third release build (commit 2533c16, runs/release3.rst) gives both sides of the balance in the tools' own figures. The global router's resource table counts the tracks of the area that the macros leave free, after the flow's adjustments, in tracks per gcell edge. At the router's gcell of 6.9 um that is 9.96 m of track. The detailed router's own wire lengths after its eighth iteration are:
+
+=====  ==================  ==================  ==============
+Layer  Tracks (m)          Detailed wire (m)   Share of tracks
+=====  ==================  ==================  ==============
+met1   3.21                1.72                54%
+met2   2.89                1.72                59%
+met3   2.31                1.08                47%
+met4   1.54                0.52                34%
+all    9.96                5.05                51%
+=====  ==================  ==================  ==============
+
+The router left 50,714 violations there, 70% of them met1 and met2 shorts. Half of every track in the channels is wire, and met2, which also carries every vertical pin escape and every crossing of the row gaps, is at 59%. The placement does not cause this by crowding alone: the markers follow the logic at every density (first table above). The cause is the wire itself, 4.09 m of half-perimeter length for 53,000 cells, because each lane is drawn out along a channel 121 um tall. A lane is about 97,000 um2 at synthesis (37,000 um2 of it flops, counted on the netlist of commit 756f5ea) and about 113,000 um2 after scan and the tree, so at the placer's density of 0.60 it would need 1,560 um of channel 1, twice its bank column.
+
+The route can therefore only come clean with less wire in the same tracks: lanes that fit beside their own banks, by a floorplan that gives each lane a compact area or by smaller lanes. The outline is fixed by the specification's utilization, so a larger core is not open. Both remaining changes alter the plan after freeze and need its review again.
+
 Conclusion
 ==========
 
