@@ -40,9 +40,9 @@ Stages
      - ``3_cts.odb``
      - clock trees, setup and hold repair on propagated clocks
    * - ``groute``
-     - ``flow/groute.tcl``
-     - ``4_groute.odb``
-     - global route; repair on routed lengths and antenna diodes when it does not overflow
+     - ``flow/groute.tcl``, ``groute_repair.tcl``, ``groute_settings.tcl``
+     - ``4_1_groute.odb``, ``4_groute.odb``
+     - global route, clock trunk first; then, in a new session, repair on routed lengths and antenna diodes when it does not overflow, and the stage's reports
    * - ``route``
      - ``flow/droute.tcl``
      - ``5_route.odb``
@@ -176,10 +176,15 @@ File                                                                            
 
 Each timing model is written in a session with only its own corner loaded, because with several corners loaded the fast model gets the slow clock-to-output. The models are written from a copy of the functional SDC without ``set_driving_cell``, because the model would otherwise count the port's driver into every arc.
 
+Global route in two sessions
+============================
+
+The clock trunk is routed first and alone, and the rest of the nets in a second pass that leaves the trunk's wires in place. The router of that session then holds routes only for the second pass, so every estimate made in it saw the trunk nets without wire. On the fourth release build's database the stage's own report gave 1.435 to 2.377 ns of insertion delay at the slow corner, where a new session on the saved database, which reads every net's guides back, gave 2.784 to 3.195 ns. The second figure is the one that tracked extraction within 0.05 ns on earlier runs (runs/clock_tree.rst). The stage therefore saves the route as ``4_1_groute.odb``, and ``flow/groute_repair.tcl`` repairs and reports in a new session.
+
 ECO
 ===
 
-``flow/autofocus/eco.tcl`` is one timing ECO round on ``6_final.odb``. It reads sign-off's own parasitics where they exist (``build/signoff/autofocus/parasitics/``), removes the fill, repairs setup, hold and electrical misses, legalizes only new and resized cells, destroys the wires of every net whose pins moved or changed and routes those nets again. It then fills, extracts and streams ``7_eco.gds``.
+``flow/autofocus/eco.tcl`` is one timing ECO round on ``6_final.odb``. It reads sign-off's own parasitics where they exist (``build/signoff/autofocus/parasitics/``, one file a corner), removes the fill, repairs setup, hold and electrical misses, legalizes only new and resized cells, destroys the wires of every net whose pins moved or changed and routes those nets again. It then fills, extracts and streams ``7_eco.gds``.
 
 Running
 =======

@@ -22,7 +22,7 @@ if {$overflow > 0} {
   lappend route_options -droute_end_iter 7
 }
 puts "route: global route overflow $overflow"
-detailed_route {*}$route_options
+tee -variable route_messages [list detailed_route {*}$route_options]
 
 # ANTENNAS
 # Wires that the router made longer than their guides can break the ratio
@@ -36,15 +36,17 @@ set round 0
 set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
 if {$antenna_nets > 0 && $violations == 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  detailed_route {*}$route_options
+  tee -variable route_messages [list detailed_route {*}$route_options]
   incr round
   set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
 }
 
 # ROUTING RESULT
-set handle [open $out_dir/5_route.drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+# The router writes at most 10,000 markers of a type to its report, so the
+# count is its own last figure.
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_messages]
+if {![llength $counts]} { error "route: no violation count in the router's output" }
+set violations [lindex $counts end]
 
 set unrouted [unrouted_nets]
 puts "route: $violations router violations, $antenna_nets antenna nets, $unrouted unrouted nets after $round antenna rounds"

@@ -11,25 +11,7 @@ set start [clock seconds]
 # the estimates from here on take the table calibrated for them.
 source $flow_dir/layer_rc_groute.tcl
 
-# ROUTING LAYERS
-# Light adjustments, because the channels are the only routing area and
-# heavier ones send more nets straight over the macros, where no track
-# exists (67,437 overflow at 0.45/0.35/0.10/0.10 against 9,638 at none on
-# one placement, runs/global_route.rst). They are set here and not before
-# placement, because the placer reads them too and would inflate the cells.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.10
-set_global_routing_layer_adjustment met2 0.05
-set_global_routing_layer_adjustment met3 0
-set_global_routing_layer_adjustment met4 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# GLOBAL ROUTE
-# The route is kept even where it overflows, so that the later stages and
-# sign-off can run. The overflow is printed and stands as an open item.
-# 100 rip-up iterations left 562 of the 765 overflow that 30 left on one
-# placement, for about 15 minutes more.
-set route_options [list -allow_congestion -congestion_iterations 100]
+source $flow_dir/groute_settings.tcl
 
 # The congestion report is read together with the router's own resource
 # table, and the two must agree, so that a missing or stale report cannot
@@ -92,53 +74,10 @@ set handle [open $out_dir/4_groute.overflow w]
 puts $handle $overflow
 close $handle
 puts "groute: overflow $overflow in the congestion report"
-estimate_parasitics -global_routing
-report_corners groute_before_repair
-
-# REPAIR ON ROUTED WIRE LENGTHS
-# Repair, like the antenna repair below, runs only on a route without
-# overflow. Each change re-routes its nets with the rip-up iterations. On an
-# overflowing route hold repair had not placed its first buffers after 15
-# minutes, and an incremental route after a repair that changed nothing had
-# not ended after 22. There the routed block is repaired by the ECO stage.
-if {$overflow == 0} {
-  use_cells_for place
-  repair_electrical
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental {*}$route_options
-  estimate_parasitics -global_routing
-
-  # Rebuffering is left out, as at placement: its chains of buf_1 cells at
-  # one spot come apart in legalization.
-  repair_timing -setup -setup_margin [dict get $setup_margin grt] -repair_tns 100 -skip_buffering
-  set hold_margin 0.05
-  use_cells_for hold
-  repair_timing -hold -hold_margin $hold_margin
-  use_cells_for place
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental {*}$route_options
-}
-
-# ANTENNAS
-# The ratio margin leaves room for the detailed router's longer wires, and
-# the SRAM inputs are protected through the gate area in their LEF copies.
-# On an overflowing route the repair is skipped and the check stands as an
-# open item, because its incremental route searches the nets near every
-# congested gcell and ran for over an hour without ending on this block.
-if {$overflow == 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-}
-check_placement -verbose
-check_antennas -report_file $out_dir/4_groute.antenna.rpt
-
-# CHECKS AND SAVE
-global_connect
-estimate_parasitics -global_routing
-check_constraints groute
-report_tree groute
-report_corners groute
-report_stage groute
-puts [format "groute: %d s" [expr {[clock seconds] - $start}]]
-save_stage 4_groute
+# The trunk nets keep the guides of their own pass in the database, but the
+# router of this session holds routes only for the nets of the second pass,
+# so estimates made here would see the trunk without wire (0.8 to 1.3 ns
+# early at the latest sinks). Repair and the reports therefore run in a new
+# session on the saved database (flow/groute_repair.tcl).
+puts [format "groute: routed in %d s" [expr {[clock seconds] - $start}]]
+save_stage 4_1_groute

@@ -6,7 +6,7 @@ RUN_STAGE = OUT_DIR=$(BLOCK) $(OPENROAD) -threads $(THREADS) -no_init -exit
 # CONTENT STAMPS
 $(STAMPS)/cts: $(BLOCK)/2_place.odb flow/cts.tcl flow/$(TOP)/clock.tcl flow/fanout.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
-$(STAMPS)/groute: $(BLOCK)/3_cts.odb flow/groute.tcl flow/layer_rc_groute.tcl $(STAGE_LIBRARY) $(SDC) FORCE
+$(STAMPS)/groute: $(BLOCK)/3_cts.odb flow/groute.tcl flow/groute_repair.tcl flow/groute_settings.tcl flow/layer_rc_groute.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/route: $(BLOCK)/4_groute.odb flow/droute.tcl $(STAGE_LIBRARY) FORCE
 	$(stamp)
@@ -26,8 +26,9 @@ $(BLOCK)/3_cts.odb: $(STAMPS)/cts
 # ROUTING
 groute: $(BLOCK)/4_groute.odb
 $(BLOCK)/4_groute.odb: $(STAMPS)/groute
-	$(RUN_STAGE) flow/groute.tcl > $(BLOCK)/4_groute.log 2>&1 || (tail -30 $(BLOCK)/4_groute.log; exit 1)
-	@grep -E "^groute: |GRT-0096|overflow" $(BLOCK)/4_groute.log | tail -12
+	$(RUN_STAGE) flow/groute.tcl > $(BLOCK)/4_1_groute.log 2>&1 || (tail -30 $(BLOCK)/4_1_groute.log; exit 1)
+	$(RUN_STAGE) flow/groute_repair.tcl > $(BLOCK)/4_groute.log 2>&1 || (tail -30 $(BLOCK)/4_groute.log; exit 1)
+	@grep -E "^groute: " $(BLOCK)/4_1_groute.log $(BLOCK)/4_groute.log | tail -14
 
 route: $(BLOCK)/5_route.odb
 $(BLOCK)/5_route.odb: $(STAMPS)/route

@@ -197,4 +197,6 @@ the same without delay buffers         4,469     1.716 to 3.198  2.738      not 
 
 Typing the leaf nets as well brought the clock in just as well but more than doubled the overflow, since 800 short leaf nets then take their tracks before the signals. Without the delay buffers the tree is back to a 1.5 ns spread, and the port registers would sit 0.23 ns above a mean of 2.738 ns. The commit keeps the delay buffers and types the nets above the leaves. Its overflow of 2,628 against 1,006 on 2533c16 is a cost whose size is uncertain, since near-identical placements have differed by that much before.
 
+The setup and hold column is the stage's own report, which saw the clock trunk nets without wire (doc/flow.rst, section "Global route in two sessions"), so it mixes true data delays with a clock that arrives too early at the far sinks. Reported again in a new session on the fourth release build's global route (commit 756f5ea, the tree of 39befdd), the same tree gives -0.289 ns of setup (TNS -0.738 ns) and +0.025 ns of hold, against -0.093 and -0.006 ns in the table.
+
 Not checked: any of these trees through the detailed route and extraction. The detailed route of c886aa6 was stopped within minutes, and that of 92114c6 after two iterations (185,173 and 158,083 violations, against 167,566 and 141,254 on 2533c16), when its global route showed the insertion-delay miss.

@@ -437,3 +437,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 50,714 router violations, 13,265 shorts
      - 646,319 (signoff)
      - release3.rst
+   * - ECO round on the third release build
+     - a8fa4ff on 2533c16's ``6_final.odb``
+     - ``7_eco.gds`` (no sign-off run)
+     - -1.948 (flow's extraction)
+     - -10.643
+     - -0.026 (ff)
+     - 1,006 (unchanged route)
+     - 48,413 router violations
+     - \-
+     - eco.rst

@@ -84,14 +84,18 @@ global_route -end_incremental -allow_congestion
 # antenna repair, whose incremental route searches every congested gcell,
 # is left out, as in the routing stage.
 set handle [open $out_dir/5_route.drc.rpt]
-set route_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+set route_markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 set eco_route_options [list -output_drc $out_dir/7_eco.drc.rpt -verbose 1]
-if {$route_violations > 0} {
+if {$route_markers > 0} {
   lappend eco_route_options -droute_end_iter 3
 }
-puts "eco: the routed block has $route_violations router violations"
-detailed_route {*}$eco_route_options
+puts "eco: the routed block's report has $route_markers router markers"
+tee -variable route_messages [list detailed_route {*}$eco_route_options]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_messages]
+if {![llength $counts]} { error "eco: no violation count in the router's output" }
+set route_violations [lindex $counts end]
+puts "eco: $route_violations router violations after the round"
 if {$route_violations == 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   if {[check_antennas -report_file $out_dir/7_eco.antenna.rpt] > 0} {

@@ -1,0 +1,19 @@
+# ROUTING LAYERS
+# Light adjustments, because the channels are the only routing area and
+# heavier ones send more nets straight over the macros, where no track
+# exists (67,437 overflow at 0.45/0.35/0.10/0.10 against 9,638 at none on
+# one placement, runs/global_route.rst). They are set here and not before
+# placement, because the placer reads them too and would inflate the cells.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.10
+set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met3 0
+set_global_routing_layer_adjustment met4 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# GLOBAL ROUTE
+# The route is kept even where it overflows, so that the later stages and
+# sign-off can run. The overflow is printed and stands as an open item.
+# 100 rip-up iterations left 562 of the 765 overflow that 30 left on one
+# placement, for about 15 minutes more.
+set route_options [list -allow_congestion -congestion_iterations 100]
