@@ -127,6 +127,34 @@ The router left 50,714 violations there, 70% of them met1 and met2 shorts. Half 
 
 The route can therefore only come clean with less wire in the same tracks: lanes that fit beside their own banks, by a floorplan that gives each lane a compact area or by smaller lanes. The outline is fixed by the specification's utilization, so a larger core is not open. Both remaining changes alter the plan after freeze and need its review again.
 
+Heavier met1 adjustment
+=======================
+
+Most of the router's violations are met1 shorts, while met3 and met4 carry 42% and 28% of their tracks in the global route. The global route decides the layers, and with the flow's light adjustment (0.10 on met1) it gives met1 56% of its tracks, where the cells' pin access also lands. A trial raised the adjustment to 0.30 on met1 and 0.10 on met2 (``flow/groute_settings.tcl`` changed in a worktree of commit 88bf6b7) on the fourth release build's tree (``3_cts.odb`` of 756f5ea), 5 threads for the global route and the first two detailed-route iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            358518        236327           65.92%             3 /  2 / 5519
+   met2            385666        279909           72.58%             1 /  5 / 6262
+   met3            330844        166846           50.43%             4 /  1 / 936
+   met4            220795         77234           34.98%             1 /  4 / 689
+   groute: overflow 13406 in the congestion report
+   groute: clk slow sinks 9063 insertion delay 2.784 to 3.215 ns, spread 0.431 ns
+   groute: worst setup slack -0.323 ns, worst hold slack 0.024 ns
+
+==================================  ====================  ====================
+Figure                              flow (0.10, 0.05)     trial (0.30, 0.10)
+==================================  ====================  ====================
+global route overflow               2,628                 13,406
+met1 demand in the global route     259,833               236,327
+met3 and met4 demand                139,085 and 61,489    166,846 and 77,234
+violations after iteration 0        179,312               152,584
+violations after iteration 1        150,332               112,968
+==================================  ====================  ====================
+
+The router starts with a quarter fewer violations although the global route overflows five times as much, so the overflow figure alone does not rank these settings. Whether the advantage lasts to the end of the route was not known when this was written: the same trial's full detailed route was started on 9 threads (its first iteration gave the same 152,584) and had not ended. The flow keeps its light adjustment until it has.
+
 Conclusion
 ==========
 

@@ -447,3 +447,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 48,413 router violations
      - \-
      - eco.rst
+   * - fourth release build, routed and signed off
+     - 756f5ea (clean clone)
+     - GDS and signoff run (22 checks pass; clocks pass in full, failed only on its stale pending row)
+     - -3.993 (func, extracted); shift met
+     - -49.327 (final, ss)
+     - met in every mode and corner (sign-off); -0.007 at ff in the flow's own report
+     - 2,628
+     - 58,527 router violations
+     - 659,264 (signoff)
+     - release4.rst
