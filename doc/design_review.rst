@@ -72,7 +72,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The middle of the south edge lies under ``bank1_real``.
      - low
      - ``clk`` and ``rst_n`` enter at the mouth of the gap nearest the middle.
-     - Pin-side check and the insertion-delay measurement. With the clock trunk routed before the signals, the insertion-delay check passes on the extracted route (worst sink 3.251 ns, run of commit 1fb41d5). Routed with the signals, the trunk detoured round the congested gap and reached 4.641 ns.
+     - Pin-side check and the insertion-delay measurement. With the clock trunk routed before the signals, the insertion-delay check passes on the extracted route (worst sink 3.251 ns, run of commit 1fb41d5; 3.274 ns with the span-limited tree on the fourth release build, commit 756f5ea). Routed with the signals, the trunk detoured round the congested gap and reached 4.641 ns.
    * - S1
      - Tile length 8: ingest has four lines of tile N+1 when a ring update sets the length to 4. The sequencer would snapshot 4 for N+1 while ingest still counts 8, and line 4 would overwrite the scratch.
      - high

@@ -18,7 +18,7 @@ Result
            fail pending/*: nothing fails under the pending row autofocus:clocks: remove the row
    insertion_delay: 9155 sinks, worst 3.274 ns at lane[3].u_lane.g_copy[5].element[31]$_DFF_P_/CLK, worst macro clock pin 3.224 ns, limit 3.50 ns
 
-The one failed group is the clock check passing in full while the pending list still held its row. Every clock item passes in every mode and corner, so the row is removed (signoff/pending), and with it the run is SIGNOFF OPEN.
+The one failed group is the clock check passing in full while the pending list still held its row. Every clock item passes in every mode and corner, so the row is removed (signoff/pending, commit 9b8025e). ``signoff run signoff/autofocus.toml --only clocks`` on this build's layout with that list then gave ``PASS  clocks       24 of 24 items passed``, so the full run would end SIGNOFF OPEN.
 
 ======================================  ==========================  ==========================
 Figure                                  third release (2533c16)     this run (756f5ea)

@@ -8,7 +8,7 @@ The picture is the legalized placement of the fourth release build, commit 756f5
 
 **Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). Two RTL changes followed freeze: the CORDIC runs one iteration a cycle, for routing (60,376 to 53,353 cells), and the phase output registers the end of a tile's last word before it reaches `ingest`, for timing. Both keep the phase words and the testbench figures (doc/plan.rst, RTL freeze).
 
-The latest complete sign-off is the fourth release build (runs/release4.rst): a clean clone of commit 756f5ea taken through every stage to GDS, the views, `signoff run` and the own checks. `signoff run` passed 22 checks and left routing, antenna, drc, lvs, slack and electrical open, all on the pending list. The clock check passed every item and failed only because its pending row was still listed, so the row is removed. Its figures are in `runs/signoff.csv`. Hold is met in every mode and corner. Of the own checks, insertion delay (3.274 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance within 4.4%, slack 4.861 ns apart) and the margin rule (40 endpoints) fail.
+The latest complete sign-off is the fourth release build (runs/release4.rst): a clean clone of commit 756f5ea taken through every stage to GDS, the views, `signoff run` and the own checks. `signoff run` passed 22 checks and left routing, antenna, drc, lvs, slack and electrical open, all on the pending list. The clock check passed every item and failed only because its pending row was still listed, so the row is removed, and `signoff run --only clocks` on the same layout then passes. Its figures are in `runs/signoff.csv`. Hold is met in every mode and corner. Of the own checks, insertion delay (3.274 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance within 4.4%, slack 4.861 ns apart) and the margin rule (40 endpoints) fail.
 
 The route is what keeps the block from sign-off. Four full routes of the current floorplan end the flow's eight detailed-route iterations at 41,619 to 58,527 violations, mostly met1 and met2 shorts, on global routes of 325 to 2,628 overflow. The routed wire fills 51% of the channels' tracks and 59% of met2 (runs/detailed_route.rst, section "Tracks against wire"). Each lane is about 113,000 um2 after the tree, against about 95,000 um2 of channel 1 beside its bank column, so the lanes are drawn out along the channels and the gaps, and their own nets are 40% of the wire. A clean route needs lanes that fit beside their banks, by a new floorplan or smaller lanes. Both change the plan after freeze and need its review again, and neither has been started. Every remaining slack, electrical and antenna miss is on a net that the router detoured, where repair is skipped because the global route overflows, and one ECO round on the third release build showed that the ECO stage cannot mend such a route (runs/eco.rst).
 
