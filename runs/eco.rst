@@ -37,10 +37,24 @@ recovery at ``lane[1]``'s reset pins    +3.055 ns                 -1.079 ns
 
 The repair itself met timing on the parasitics that it read: 41 upsized cells brought the 17 failing endpoints to +0.002 ns. After the 917 changed nets were routed again and the block extracted, 5 ns of the 21 ns of negative slack was left, on other paths. The worst is now ``lane[0].u_lane.re_two[2]`` at -1.948 ns, where a ``buf_16`` that drives 0.61 pF feeds a ``nor2b_1`` that takes 1.84 ns. The reset tree's last buffer to ``lane[1]``'s pipeline (``core_rst_n_fanout_0_24_buffer``) was among the changed nets, and its new route reaches ``lane[1].u_lane.write_real`` after 4.04 ns of wire at a slew of 7.6 ns, so a recovery check that had 3 ns to spare now fails by 1.08 ns.
 
+On the fourth release build
+===========================
+
+The same stage at commit 3ae2f10, whose route stage and ECO stage print the router's own count, ran on a copy of the fourth release build's ``6_final.odb`` (commit 756f5ea, runs/release4.rst) with that build's sign-off parasitics, on 6 threads, in 3,203 s:
+
+.. code-block:: text
+
+   eco_before: slow setup WNS -3.993 TNS -49.327 ns, hold WNS 0.000 TNS 0.000 ns
+   eco: 409 instances new or changed, 1196 nets to route again
+   eco: 61034 router violations after the round
+   eco: slow setup WNS -21.654 TNS -470.572 ns, hold WNS 0.000 TNS 0.000 ns
+
+Here the round did harm. One of the re-routed nets, the output of ``lane[1].u_lane.cell3774`` (an ``a22oi_1``), came back at 0.61 pF, and its slew of 19.9 ns makes the paths into ``lane[1].u_lane.im_two`` and its neighbours 21.7 ns late. The router count rose from 58,527 to 61,034. The new count lines of commit 88bf6b7 worked as intended in this run. The round's output is not used.
+
 Diagnosis
 =========
 
-On this block an ECO round does not converge. Every net that the round changes is routed again through the same full channels, where the router detours it, and the detour costs more than the repair gained on some of them. The route's violation count fell by 5% over the round's four iterations, which is the router continuing its own work rather than anything that the ECO changed. The ECO stage can close the last few misses of a clean route, which is what it is for. It cannot mend a route whose channels are full (runs/detailed_route.rst, section "Tracks against wire").
+On this block an ECO round does not converge, and on the fourth release build it made timing far worse. Every net that the round changes is routed again through the same full channels, where the router detours it, and the detour costs more than the repair gained on some of them. The route's violation count fell by 5% over the round's four iterations, which is the router continuing its own work rather than anything that the ECO changed. The ECO stage can close the last few misses of a clean route, which is what it is for. It cannot mend a route whose channels are full (runs/detailed_route.rst, section "Tracks against wire").
 
 Not checked
 ===========

@@ -457,3 +457,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 58,527 router violations
      - 659,264 (signoff)
      - release4.rst
+   * - ECO round on the fourth release build
+     - 3ae2f10 on 756f5ea's ``6_final.odb``
+     - ``7_eco.gds`` (no sign-off run; not used)
+     - -21.654 (flow's extraction)
+     - -470.572
+     - met
+     - 2,628 (unchanged route)
+     - 61,034 router violations
+     - \-
+     - eco.rst
