@@ -153,7 +153,31 @@ violations after iteration 0        179,312               152,584
 violations after iteration 1        150,332               112,968
 ==================================  ====================  ====================
 
-The router starts with a quarter fewer violations although the global route overflows five times as much, so the overflow figure alone does not rank these settings. Whether the advantage lasts to the end of the route was not known when this was written: the same trial's full detailed route was started on 9 threads (its first iteration gave the same 152,584) and had not ended. The flow keeps its light adjustment until it has.
+The router starts with a quarter fewer violations although the global route overflows five times as much. The same trial's full detailed route (9 threads, 8,962 s, the first iteration again 152,584) ran the flow's eight iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 74878.
+   [INFO DRT-0199]   Number of violations = 59825.
+   [INFO DRT-0199]   Number of violations = 51058.
+   [INFO DRT-0199]   Number of violations = 45579.
+   [INFO DRT-0199]   Number of violations = 41547.
+   route: 41547 router violations, 868 antenna nets, 0 unrouted nets after 0 antenna rounds
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0   5243      0   2575      0   1943      0    665
+   Short                0  17819      6   9111      2   2961      1    924
+
+==================================  ====================  ====================
+After 8 iterations                  flow (0.10, 0.05)     trial (0.30, 0.10)
+==================================  ====================  ====================
+router violations                   58,527                41,547
+met1 shorts                         29,711                17,819
+met3 and met4 shorts                1,472 and 414         2,961 and 924
+detailed wire                       5.18 m                5.27 m
+antenna nets                        890                   868
+==================================  ====================  ====================
+
+The heavier adjustment ends with 29% fewer violations on the same tree, because fewer guides put wire on met1 beside the cells' pin access, and it moves some of the shorts up to met3 and met4. It is the lowest count of any full route of this floorplan, and it is still 41,547. The overflow of the global route is therefore not a sufficient ranking of these settings, and the flow's choice of the lightest adjustment by overflow (``flow/groute_settings.tcl``) should be judged again by the detailed route. The setting is not in the flow, since the trial was neither extracted nor signed off, and the route stays far from clean either way.
 
 Conclusion
 ==========

@@ -467,3 +467,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 61,034 router violations
      - \-
      - eco.rst
+   * - heavier met1 and met2 adjustment on the fourth release build's tree
+     - 88bf6b7 with 0.30 and 0.10 in ``flow/groute_settings.tcl``
+     - detailed route, 8 iterations (not extracted)
+     - -0.323 (global route)
+     - -1.098 (global route)
+     - +0.024 (global route)
+     - 13,406
+     - 41,547 router violations
+     - \-
+     - detailed_route.rst

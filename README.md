@@ -78,7 +78,7 @@ Model and cases:
 ## Open items
 
 - Routing: four full routes of the current floorplan end the flow's eight detailed-route iterations with 41,619 to 58,527 violations. The routed wire fills 51% of the channels' tracks, and the markers follow the logic at every cell density, so the channels hold more wire than the router can finish (runs/detailed_route.rst). Lanes 0 to 2 need about 332,000 um2 after placement where channel 1 has about 306,000 um2 of rows, so they spill into the gaps, channel 2 and the east strip. After the tree the lanes are about 113,000 um2 each, where the plan counted about half of 38,000 cells for all four. Giving each lane room beside its banks, or smaller lanes, changes the plan's floorplan or the lane RTL after freeze and needs the review again. It has not been started. The flow caps the detailed route at eight iterations while the global route overflows, and repair and antenna repair are skipped there, so the routed block carries the shorts and the unrepaired slews into sign-off.
-- Global-route settings: heavier layer adjustments (0.30 on met1, 0.10 on met2) on the fourth release build's tree raise the global route's overflow from 2,628 to 13,406 but leave fewer detailed-route violations after two iterations (112,968 against 150,332). A full route of that setting had not ended when this was written, and the setting is not in the flow.
+- Global-route settings: heavier layer adjustments (0.30 on met1, 0.10 on met2) on the fourth release build's tree raise the global route's overflow from 2,628 to 13,406, yet the detailed route ends its eight iterations at 41,547 violations against 58,527, with 40% fewer met1 shorts (runs/detailed_route.rst, section "Heavier met1 adjustment"). The trial was not extracted or signed off, and the flow keeps its light adjustment until a route of that setting has been.
 - Timing: the worst misses of the fourth release build are on detoured nets. One ECO round on the third release build took setup from -2.885 to -1.948 ns, but its re-routed reset net was detoured in turn, and on the fourth release build a re-routed net came back at 0.61 pF on an `a22oi_1` and setup fell to -21.654 ns. The ECO stage cannot close a route that is not clean (runs/eco.rst), and sign-off reads `6_final.odb`, not the ECO's output.
 - Requirement 4: the global-route table of ed63b5e holds capacitance within 4.4% of extraction on routes that it was not fitted on, but slack on the routed block differs by up to 4.9 ns where the router detoured nets. It can be judged only on a clean route.
 - Size: 53,344 cells at four lanes against the requirements' estimate of about 38,000; the locked limits plan 76,000 (pending row `planned_cells`). The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
