@@ -1,13 +1,15 @@
 # ROUTING LAYERS
-# Light adjustments, because the channels are the only routing area and
-# heavier ones send more nets straight over the macros, where no track
-# exists (67,437 overflow at 0.45/0.35/0.10/0.10 against 9,638 at none on
-# one placement, runs/global_route.rst). They are set here and not before
+# Most of the detailed router's violations are met1 and met2 shorts beside
+# the cells' pins, while met3 and met4 keep spare tracks. Reserving 30% of
+# met1 and met2 in the global route sends more of the wire up, and the
+# detailed route starts with fewer violations even though the global route
+# overflows more (runs/detailed_route.rst, sections "Heavier met1
+# adjustment" and "Adjustment probes"). They are set here and not before
 # placement, because the placer reads them too and would inflate the cells.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.10
-set_global_routing_layer_adjustment met2 0.05
-set_global_routing_layer_adjustment met3 0
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
