@@ -179,9 +179,93 @@ antenna nets                        890                   868
 
 The heavier adjustment ends with 29% fewer violations on the same tree, because fewer guides put wire on met1 beside the cells' pin access, and it moves some of the shorts up to met3 and met4. It is the lowest count of any full route of this floorplan, and it is still 41,547. The overflow of the global route is therefore not a sufficient ranking of these settings, and the flow's choice of the lightest adjustment by overflow (``flow/groute_settings.tcl``) should be judged again by the detailed route. The setting is not in the flow, since the trial was neither extracted nor signed off, and the route stays far from clean either way.
 
+Sign-off of the heavier met1 adjustment
+=======================================
+
+The trial's routed block was taken through the flow's finish stage and ``signoff run --only routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,ir,power`` (a worktree of 88bf6b7 with the trial's settings, its pending list still holding the clocks row). Against the fourth release build, whose tree and placement it shares:
+
+======================================  ====================  ====================
+Figure (sign-off unless stated)         flow (0.10, 0.05)     trial (0.30, 0.10)
+======================================  ====================  ====================
+setup, func, ss                         -3.993 ns, 34         -2.480 ns, 24
+recovery, func, ss                      -0.996 ns             -0.157 ns
+recovery, shift and capture, ss         -0.650 ns             -0.124 ns
+hold, every mode and corner             met                   met (+0.045 ns at ff)
+slew and capacitance pins, ss           850 and 140           1,108 and 187
+antenna nets                            890                   868
+m1.2 and m2.2 markers in the GDS        6,485 and 3,156       8,113 and 4,562
+LVS shorts                              451                   451
+IR drop, vssd1                          0.722%                0.720%
+======================================  ====================  ====================
+
+The worst setup path is again lane 2's result selection (``stage_select[6]`` to ``result_re[3]``), and the recovery miss is one reset pin of ``ingest``. Slew and DRC markers rose although the router's own count fell by 29%, so neither route is near clean, and the trial's figures are not a ranking of the settings on their own.
+
+Adjustment probes
+=================
+
+Met2 shorts rose from 7,890 to 9,111 in the heavier met1 trial, and its global route still gave met2 73% of its tracks against 50% on met3 and 35% on met4. Three settings that reserve more of met2, or more of both lower layers, were each routed globally on the same tree (``3_cts.odb`` of 756f5ea, 4 threads, the flow's 100 extra iterations) and then through the detailed router's first iteration, which took 25 to 45 minutes each with four runs side by side:
+
+.. code-block:: text
+
+   0.45 / 0.25 / 0.05 / 0   Total  1123913  778257  69.25%  9 / 14 / 36615
+   0.30 / 0.30 / 0.05 / 0   Total  1172462  754842  64.38%  9 / 11 / 22015
+   0.60 / 0.40 / 0.10 / 0   Total   966388  772788  79.97% 13 / 14 / 72668
+
+==========================  =============  ==========  ==============  ==================
+met1 / met2 / met3 / met4   Overflow       Wire (m)    Setup (ns)      Violations after
+                            (flow's count) (global)    (global route)  the first iteration
+==========================  =============  ==========  ==============  ==================
+0.10 / 0.05 / 0 / 0         2,628          \-          -0.289          179,312
+0.30 / 0.10 / 0 / 0         13,406         \-          -0.323          152,584
+0.45 / 0.25 / 0.05 / 0      21,775         7.49        -1.992          149,235
+0.30 / 0.30 / 0.05 / 0      20,861         7.20        +0.101          134,046
+0.60 / 0.40 / 0.10 / 0      23,576         7.55        -3.443          not finished
+==========================  =============  ==========  ==============  ==================
+
+The last probe was stopped half way through its first iteration, at 95,685 violations where the 0.30/0.10 trial had 68,207 at the same point. Reserving met2 as well as met1 gives the fewest violations, 12% under the 0.30/0.10 trial and 25% under the old setting, and its global route also has the shortest wire and the best slack of the probes. Pushing both layers further fills met3 (73%) and makes the route worse. The flow now uses 0.30, 0.30, 0.05 and 0 (commit 85515cf), and the fifth release build is routed with it.
+
+Gap fill and even columns
+=========================
+
+On the fourth release build's placement the lanes run east in a cascade. Each column of rows A and B gives its lane about 95,000 um2 of channel 1 and a gap that the second global placement pass fills to at most 25%, so lane 0 spills into lane 1's column and channel 2, lane 1 covers the columns of banks 1 and 2, and lane 2 lives east of its banks (``regions.tcl`` probe on ``3_cts.odb``, cell area in um2 by region):
+
+=========================  ========  ========  ========  ===========  ==========  =========
+Placement                  Lane      Own       Next      Own gap      East strip  Channel 2
+                                     column    column                 and end
+=========================  ========  ========  ========  ===========  ==========  =========
+fourth release build       lane 0    67,407    11,630    8,376        0           22,803
+(25% gaps, 100 um)         lane 1    52,343    52,856    3,636        0           259
+                           lane 2    15,866    \-        1,394        94,154      2,288
+gaps to 50%                lane 0    68,354    13,126    12,728       0           19,415
+                           lane 1    52,223    40,903    11,338       0           1,800
+                           lane 2    27,360    \-        1,904        82,869      2,227
+even columns (140 um gaps, lane 0    76,976    3,602     19,026       0           13,648
+60 um east strip, 50%)     lane 1    74,326    3,212     20,017       0           10,940
+                           lane 2    67,764    \-        26,185       19,398      810
+=========================  ========  ========  ========  ===========  ==========  =========
+
+Two placements were built from the fourth release build's netlist and floorplan script in worktrees of 2a4853a, with the 0.30/0.10 adjustment of the trial above, through the flow's stages to the first detailed-route iteration (3 and 4 threads):
+
+* Gaps filled to 50% in the second global placement pass (``gap_density``). Lanes moved a little into their gaps and the cascade stayed.
+* Even columns: ``row_gap`` 140 um, so that the three gaps share the width that the 181 um east strip had, which leaves a 60 um east strip, and gaps filled to 50%. Each lane then sits over its own column and gap. The clock pins moved with the gap mouth nearest the middle, to x = 903 um.
+
+==================================  ============  ============  ============
+Figure                              trial tree    gaps to 50%   even columns
+==================================  ============  ============  ============
+placed setup (ns)                   -0.120        -0.096        +0.003
+global route overflow               13,406        11,326        19,294
+global route wire (m)               \-            7.10          7.68
+global route setup (ns)             -0.323        -0.733        -3.076
+clk insertion at global route (ns)  2.784-3.215   2.785-3.095   3.109-3.534
+first iteration at 30%              35,185        34,768        44,653
+first iteration at 100%             152,584       151,019       stopped at 40%
+==================================  ============  ============  ============
+
+Filling the gaps to 50% changes the route by 1%, which is within what a second seed moves. Even columns give each lane its own column, as intended, yet the global route's wire is 8% longer, its overflow is higher, and the first iteration was 27% above the trial where both had done 30% of the die. Its clock tree also misses the 3.5 ns insertion limit at global route. Neither change was taken. The even-column run was stopped at 40% of its first iteration to give its threads to the fifth release build's route, so its full first-iteration count is not known, and the comparison at 30% assumes that the router's batches meet the congestion in the same order on both floorplans, which was not checked.
+
 Conclusion
 ==========
 
-The detailed router converges, slowly: 12% to 17% fewer violations an iteration after the fourth, and 6% to 8% an iteration when it is run again from the routed block, so the flow's cap of eight iterations on an overflowing global route stops it far from the end, and more iterations alone would take many hours. The remaining violations sit where the lanes spill out of channel 1 and where their nets cross the row B gaps. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. Giving each lane room beside its own banks, or making the lanes smaller, is a change to the plan's floorplan or to the lane RTL after freeze and needs the review again. It was not started in this round.
+The detailed router converges, slowly: 12% to 17% fewer violations an iteration after the fourth, and 6% to 8% an iteration when it is run again from the routed block, so the flow's cap of eight iterations on an overflowing global route stops it far from the end, and more iterations alone would take many hours. The remaining violations sit where the lanes spill out of channel 1 and where their nets cross the row B gaps. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. Reserving met1 and met2 in the global route gains up to a quarter of the violations, which is far from a clean route. A placement that gives each lane its own column (section "Gap fill and even columns") did not route better in its first iteration, so lanes beside their banks are not enough on their own in this outline, and smaller lanes, a change to the lane RTL after freeze that needs the review again, remain the open way. It was not started.
 
 Not checked: the detailed route of the gap and density trials, and later iterations of the halo trial's detailed route (stopped after the first). The trials' figures come from single runs, and earlier runs showed that near-identical placements can differ by thousands of global route overflow, so only large differences count.

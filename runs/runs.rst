@@ -477,3 +477,43 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 41,547 router violations
      - \-
      - detailed_route.rst
+   * - heavier met1 adjustment, finish stage and layout and timing sign-off groups
+     - 88bf6b7 with 0.30 and 0.10, on the trial's ``5_route.odb``
+     - GDS and ``signoff run --only`` (routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, ir, power)
+     - -2.480 (func, extracted)
+     - -12.900 (final, ss)
+     - met (+0.045 at ff)
+     - 13,406
+     - 41,547 router violations
+     - \-
+     - detailed_route.rst
+   * - adjustment probes, 0.45/0.25/0.05, 0.30/0.30/0.05 and 0.60/0.40/0.10, on the fourth release build's tree
+     - 2a4853a with the settings in ``flow/groute_settings.tcl``
+     - detailed route, first iteration (the last stopped at half)
+     - -1.992, +0.101 and -3.443 (global route)
+     - \-
+     - +0.024, +0.020 and +0.022 (global route)
+     - 21,775, 20,861 and 23,576
+     - 149,235, 134,046 and not finished after the first iteration
+     - \-
+     - detailed_route.rst
+   * - row gaps filled to 50% in the second placement pass
+     - 2a4853a with ``gap_density`` 50 and the 0.30/0.10 adjustment
+     - detailed route, first iteration
+     - -0.733 (global route)
+     - -2.548 (global route)
+     - +0.027 (global route)
+     - 11,326
+     - 151,019 after the first iteration
+     - \-
+     - detailed_route.rst
+   * - even bank columns (140 um gaps, 60 um east strip)
+     - 2a4853a with ``row_gap`` 140, ``gap_density`` 50 and the 0.30/0.10 adjustment
+     - detailed route, stopped at 40% of the first iteration
+     - -3.076 (global route)
+     - -181.678 (global route)
+     - +0.018 (global route)
+     - 19,294
+     - 44,653 at 30% of the first iteration
+     - \-
+     - detailed_route.rst
