@@ -258,14 +258,14 @@ global route wire (m)               \-            7.10          7.68
 global route setup (ns)             -0.323        -0.733        -3.076
 clk insertion at global route (ns)  2.784-3.215   2.785-3.095   3.109-3.534
 first iteration at 30%              35,185        34,768        44,653
-first iteration at 100%             152,584       151,019       stopped at 40%
+first iteration at 100%             152,584       151,019       197,246
 ==================================  ============  ============  ============
 
-Filling the gaps to 50% changes the route by 1%, which is within what a second seed moves. Even columns give each lane its own column, as intended, yet the global route's wire is 8% longer, its overflow is higher, and the first iteration was 27% above the trial where both had done 30% of the die. Its clock tree also misses the 3.5 ns insertion limit at global route. Neither change was taken. The even-column run was stopped at 40% of its first iteration to give its threads to the fifth release build's route, so its full first-iteration count is not known, and the comparison at 30% assumes that the router's batches meet the congestion in the same order on both floorplans, which was not checked.
+Filling the gaps to 50% changes the route by 1%, which is within what a second seed moves. Even columns give each lane its own column, as intended, yet the global route's wire is 8% longer, its overflow is higher, and the first iteration ends 29% above the trial (197,246 against 152,584). Its clock tree also misses the 3.5 ns insertion limit at global route. Neither change was taken. The even-column run was first stopped at 40% of its first iteration and then run again on its saved global route for that iteration alone (4 threads). Why its wire is longer was not traced.
 
 Conclusion
 ==========
 
-The detailed router converges, slowly: 12% to 17% fewer violations an iteration after the fourth, and 6% to 8% an iteration when it is run again from the routed block, so the flow's cap of eight iterations on an overflowing global route stops it far from the end, and more iterations alone would take many hours. The remaining violations sit where the lanes spill out of channel 1 and where their nets cross the row B gaps. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. Reserving met1 and met2 in the global route gains up to a quarter of the violations, which is far from a clean route. A placement that gives each lane its own column (section "Gap fill and even columns") did not route better in its first iteration, so lanes beside their banks are not enough on their own in this outline, and smaller lanes, a change to the lane RTL after freeze that needs the review again, remain the open way. It was not started.
+The detailed router converges, slowly: 12% to 17% fewer violations an iteration after the fourth, and 6% to 8% an iteration when it is run again from the routed block, so the flow's cap of eight iterations on an overflowing global route stops it far from the end, and more iterations alone would take many hours. The remaining violations sit where the lanes spill out of channel 1 and where their nets cross the row B gaps. Lanes 0 to 2 are about 110,000 um2 each after placement, twice the plan's estimate, and the plan's channel 1 cannot hold them next to their banks. Reserving met1 and met2 in the global route gains up to a quarter of the violations, which is far from a clean route. A placement that gives each lane its own column (section "Gap fill and even columns") routed 29% worse in its first iteration, so lanes beside their banks are not enough on their own in this outline, and smaller lanes, a change to the lane RTL after freeze that needs the review again, remain the open way. It was not started.
 
 Not checked: the detailed route of the gap and density trials, and later iterations of the halo trial's detailed route (stopped after the first). The trials' figures come from single runs, and earlier runs showed that near-identical placements can differ by thousands of global route overflow, so only large differences count.

@@ -509,11 +509,11 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - detailed_route.rst
    * - even bank columns (140 um gaps, 60 um east strip)
      - 2a4853a with ``row_gap`` 140, ``gap_density`` 50 and the 0.30/0.10 adjustment
-     - detailed route, stopped at 40% of the first iteration
+     - detailed route, first iteration
      - -3.076 (global route)
      - -181.678 (global route)
      - +0.018 (global route)
      - 19,294
-     - 44,653 at 30% of the first iteration
+     - 197,246 after the first iteration
      - \-
      - detailed_route.rst
