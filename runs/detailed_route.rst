@@ -261,7 +261,7 @@ first iteration at 30%              35,185        34,768        44,653
 first iteration at 100%             152,584       151,019       197,246
 ==================================  ============  ============  ============
 
-Filling the gaps to 50% changes the route by 1%, which is within what a second seed moves. Even columns give each lane its own column, as intended, yet the global route's wire is 8% longer, its overflow is higher, and the first iteration ends 29% above the trial (197,246 against 152,584). Its clock tree also misses the 3.5 ns insertion limit at global route. Neither change was taken. The even-column run was first stopped at 40% of its first iteration and then run again on its saved global route for that iteration alone (4 threads). Why its wire is longer was not traced.
+Filling the gaps to 50% changes the route by 1%, which is within what a second seed moves. Even columns give each lane its own column, as intended, yet the global route's wire is 8% longer, its overflow is higher, and the first iteration ends 29% above the trial (197,246 against 152,584). Its clock tree also misses the 3.5 ns insertion limit at global route. Neither change was taken. The even-column run was first stopped at 40% of its first iteration and then run again on its saved global route for that iteration alone (4 threads). The placements' half-perimeter wire after the tree is about the same (4.02 m with the gaps at 50%, 3.98 m with even columns, counted by ``hpwl.tcl``, a probe outside the repository), and so is the lanes' own part of it (1.60 m and 1.64 m), so a lane over its own column is not shorter in wire than one spread over two columns, and the longer global route of even columns is detour around congestion, not longer nets.
 
 Conclusion
 ==========
