@@ -517,3 +517,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 197,246 after the first iteration
      - \-
      - detailed_route.rst
+   * - fifth release build, routed and signed off
+     - 85515cf (clean clone; stages to the tree from the fourth release build's folder, global route from the adjustment probe)
+     - GDS and signoff run (23 checks pass, SIGNOFF OPEN)
+     - -0.244 (func, extracted); recovery -0.540 (func), -0.993 (shift, capture)
+     - -0.870 (final, ss)
+     - met in every mode and corner (+0.039, sign-off)
+     - 20,861
+     - 34,420 router violations
+     - 659,264 (signoff)
+     - release5.rst

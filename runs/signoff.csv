@@ -7,11 +7,11 @@ autofocus,core_area_um2,4.26659e+06
 autofocus,die_area_um2,4.35622e+06
 autofocus,excepted_endpoints,2902
 autofocus,exceptions,12
-autofocus,hold_slack_ns,0.038492
+autofocus,hold_slack_ns,0.039476
 autofocus,max_delays_ns,12.5
 autofocus,period_ns,12.5
-autofocus,power_mw,155.758
-autofocus,setup_slack_ns,-3.99301
+autofocus,power_mw,155.359
+autofocus,setup_slack_ns,-0.993016
 autofocus,synth_cells,53344
 autofocus,timed_endpoints,58867
-autofocus,wire_length_um,5.18442e+06
+autofocus,wire_length_um,5.18325e+06
