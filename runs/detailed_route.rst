@@ -227,7 +227,7 @@ The last probe was stopped half way through its first iteration, at 95,685 viola
 Gap fill and even columns
 =========================
 
-On the fourth release build's placement the lanes run east in a cascade. Each column of rows A and B gives its lane about 95,000 um2 of channel 1 and a gap that the second global placement pass fills to at most 25%, so lane 0 spills into lane 1's column and channel 2, lane 1 covers the columns of banks 1 and 2, and lane 2 lives east of its banks (``regions.tcl`` probe on ``3_cts.odb``, cell area in um2 by region):
+On the fourth release build's placement the lanes run east in a cascade. Each column of rows A and B gives its lane about 95,000 um2 of channel 1 and a gap that the second global placement pass fills to at most 25%, so lane 0 spills into lane 1's column and channel 2, lane 1 covers the columns of banks 1 and 2, and lane 2 lives east of its banks (``regions.tcl``, a probe outside the repository, on ``3_cts.odb``, cell area in um2 by region):
 
 =========================  ========  ========  ========  ===========  ==========  =========
 Placement                  Lane      Own       Next      Own gap      East strip  Channel 2

@@ -2,7 +2,7 @@
 Fifth release build, routed
 ============================
 
-Run: a clean clone at commit 85515cf (``/work/release5``, build in ``/var/cache/autofocus/release5_build``). The only change against the fourth release build (runs/release4.rst) is the global route's layer adjustment, 0.30, 0.30, 0.05 and 0 on met1 to met4 instead of 0.10, 0.05, 0 and 0. Synthesis to the clock tree were taken from the fourth release build's folder, whose inputs are unchanged since 756f5ea, so make kept them, and the global route from the adjustment probe of the same scripts on the same tree (4 threads, runs/detailed_route.rst, section "Adjustment probes"). ``make route final views THREADS=10`` then ran the detailed route (6,853 s, 8 iterations on 10 threads), the final stage and the views, and ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` the sign-off and the own checks (31 minutes).
+Run: a clean clone at commit 85515cf (``/work/release5``, build in ``/var/cache/autofocus/release5_build``). The only change against the fourth release build (runs/release4.rst) is the global route's layer adjustment, 0.30, 0.30, 0.05 and 0 on met1 to met4 instead of 0.10, 0.05, 0 and 0. The stages from synthesis to the clock tree were taken from the fourth release build's folder, whose inputs are unchanged since 756f5ea, so make kept them, and the global route from the adjustment probe of the same scripts on the same tree (4 threads, runs/detailed_route.rst, section "Adjustment probes"). ``make route final views THREADS=10`` then ran the detailed route (6,853 s, 8 iterations on 10 threads), the final stage and the views, and ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` the sign-off and the own checks (31 minutes).
 
 Result
 ======
