@@ -211,16 +211,16 @@ Met2 shorts rose from 7,890 to 9,111 in the heavier met1 trial, and its global r
    0.30 / 0.30 / 0.05 / 0   Total  1172462  754842  64.38%  9 / 11 / 22015
    0.60 / 0.40 / 0.10 / 0   Total   966388  772788  79.97% 13 / 14 / 72668
 
-==========================  =============  ==========  ==============  ==================
-met1 / met2 / met3 / met4   Overflow       Wire (m)    Setup (ns)      Violations after
-                            (flow's count) (global)    (global route)  the first iteration
-==========================  =============  ==========  ==============  ==================
-0.10 / 0.05 / 0 / 0         2,628          \-          -0.289          179,312
-0.30 / 0.10 / 0 / 0         13,406         \-          -0.323          152,584
-0.45 / 0.25 / 0.05 / 0      21,775         7.49        -1.992          149,235
-0.30 / 0.30 / 0.05 / 0      20,861         7.20        +0.101          134,046
-0.60 / 0.40 / 0.10 / 0      23,576         7.55        -3.443          not finished
-==========================  =============  ==========  ==============  ==================
+==========================  ==============  ==========  ==============  ===================
+met1 / met2 / met3 / met4   Overflow        Wire (m)    Setup (ns)      Violations after
+                            (flow's count)  (global)    (global route)  the first iteration
+==========================  ==============  ==========  ==============  ===================
+0.10 / 0.05 / 0 / 0         2,628           \-          -0.289          179,312
+0.30 / 0.10 / 0 / 0         13,406          \-          -0.323          152,584
+0.45 / 0.25 / 0.05 / 0      21,775          7.49        -1.992          149,235
+0.30 / 0.30 / 0.05 / 0      20,861          7.20        +0.101          134,046
+0.60 / 0.40 / 0.10 / 0      23,576          7.55        -3.443          not finished
+==========================  ==============  ==========  ==============  ===================
 
 The last probe was stopped half way through its first iteration, at 95,685 violations where the 0.30/0.10 trial had 68,207 at the same point. Reserving met2 as well as met1 gives the fewest violations, 12% under the 0.30/0.10 trial and 25% under the old setting, and its global route also has the shortest wire and the best slack of the probes. Pushing both layers further fills met3 (73%) and makes the route worse. The flow now uses 0.30, 0.30, 0.05 and 0 (commit 85515cf), and the fifth release build is routed with it.
 
@@ -229,20 +229,20 @@ Gap fill and even columns
 
 On the fourth release build's placement the lanes run east in a cascade. Each column of rows A and B gives its lane about 95,000 um2 of channel 1 and a gap that the second global placement pass fills to at most 25%, so lane 0 spills into lane 1's column and channel 2, lane 1 covers the columns of banks 1 and 2, and lane 2 lives east of its banks (``regions.tcl``, a probe outside the repository, on ``3_cts.odb``, cell area in um2 by region):
 
-=========================  ========  ========  ========  ===========  ==========  =========
-Placement                  Lane      Own       Next      Own gap      East strip  Channel 2
-                                     column    column                 and end
-=========================  ========  ========  ========  ===========  ==========  =========
-fourth release build       lane 0    67,407    11,630    8,376        0           22,803
-(25% gaps, 100 um)         lane 1    52,343    52,856    3,636        0           259
-                           lane 2    15,866    \-        1,394        94,154      2,288
-gaps to 50%                lane 0    68,354    13,126    12,728       0           19,415
-                           lane 1    52,223    40,903    11,338       0           1,800
-                           lane 2    27,360    \-        1,904        82,869      2,227
-even columns (140 um gaps, lane 0    76,976    3,602     19,026       0           13,648
-60 um east strip, 50%)     lane 1    74,326    3,212     20,017       0           10,940
-                           lane 2    67,764    \-        26,185       19,398      810
-=========================  ========  ========  ========  ===========  ==========  =========
+===========================  ======  ========  ========  ========  ==========  =========
+Placement                    Lane    Own       Next      Own gap   East strip  Channel 2
+                                     column    column              and end
+===========================  ======  ========  ========  ========  ==========  =========
+fourth release build         lane 0  67,407    11,630    8,376     0           22,803
+(25% gaps, 100 um wide)      lane 1  52,343    52,856    3,636     0           259
+\                            lane 2  15,866    \-        1,394     94,154      2,288
+gaps to 50%                  lane 0  68,354    13,126    12,728    0           19,415
+\                            lane 1  52,223    40,903    11,338    0           1,800
+\                            lane 2  27,360    \-        1,904     82,869      2,227
+even columns (140 um gaps,   lane 0  76,976    3,602     19,026    0           13,648
+60 um east strip, 50%)       lane 1  74,326    3,212     20,017    0           10,940
+\                            lane 2  67,764    \-        26,185    19,398      810
+===========================  ======  ========  ========  ========  ==========  =========
 
 Two placements were built from the fourth release build's netlist and floorplan script in worktrees of 2a4853a, with the 0.30/0.10 adjustment of the trial above, through the flow's stages to the first detailed-route iteration (3 and 4 threads):
 
