@@ -66,6 +66,8 @@ The route is not cleaner in the GDS, though. The heavier adjustment overflows th
 
 .. image:: violations_release5.png
 
+The markers over the macros are mostly on the three imaginary banks of row B (2,387 on ``bank2_imag``, 1,507 on ``bank1_imag`` and 751 on ``bank0_imag`` of the 7,030), on 539 nets, most of them wire-repeater nets and buses between channel 1 and channel 2 such as lane 2's imaginary write data and nets from lane 2 to lane 3. Row B is crossed only through its gaps, whose vertical tracks are met2 and the met4 left between the straps, and the new setting reserves 30% of met2 there as well as in the channels.
+
 So the KLayout deck finds more m1.2 and m2.2 markers (8,685 and 5,106 against 6,485 and 3,156), and LVS counts 55,490 places where a wire touches a 2 KB SRAM's inner met1, against 5,610. The GDS is not a hand-off candidate either way, and the setting trades shorts in the channels for shorts over the macros.
 
 The RC correlation fails on capacitance now (+12.9 to +37.7% against +2.8 to -4.4%), because the global route's wire, 7.2 m with its detours around the overflow, is longer than the 5.2 m that the router draws, and the global-route layer table (``flow/layer_rc_groute.tcl``) was scaled from the second release run's figures, whose global route overflowed by 325 under the light adjustment. Capacitance can be fitted again only on a route whose global route does not overflow.
