@@ -224,6 +224,15 @@ met1 / met2 / met3 / met4   Overflow        Wire (m)    Setup (ns)      Violatio
 
 The last probe was stopped half way through its first iteration, at 95,685 violations where the 0.30/0.10 trial had 68,207 at the same point. Reserving met2 as well as met1 gives the fewest violations, 12% under the 0.30/0.10 trial and 25% under the old setting, and its global route also has the shortest wire and the best slack of the probes. Pushing both layers further fills met3 (73%) and makes the route worse. The flow now uses 0.30, 0.30, 0.05 and 0 (commit 85515cf), and the fifth release build is routed with it.
 
+The fifth release build (runs/release5.rst) then showed where the reserved met2 costs most: its markers over the macros sit on row B's imaginary banks, on nets that cross row B through the gaps, whose vertical tracks the setting cuts as well. A probe kept met2 at 0.05 and reserved 0.30 only in the bands of the channels and strips (``set_global_routing_region_adjustment`` over four full-width bands, worktree of 4602a29, 10 threads). The router's table then read a met2 resource of 101,449,271 against about 300,000, so the region adjustment did not give the capacity that was asked for, and the run says nothing about the idea:
+
+.. code-block:: text
+
+   met2         101449271        263384            0.26%             1 / 14 / 12883
+   groute: overflow 22564 in the congestion report
+
+It was stopped in its first detailed-route iteration. Reserving met2 in the channels alone stays untested.
+
 Gap fill and even columns
 =========================
 

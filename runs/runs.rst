@@ -527,3 +527,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 34,420 router violations
      - 659,264 (signoff)
      - release5.rst
+   * - met2 reserved in the channel and strip bands only (region adjustment)
+     - 4602a29 with met2 0.05 and four region adjustments of 0.30 in ``flow/groute_settings.tcl``
+     - global route; stopped in the first detailed-route iteration (the router's met2 resource read 101,449,271, not a valid test)
+     - -1.327 (global route)
+     - -19.976 (global route)
+     - +0.020 (global route)
+     - 22,564
+     - \-
+     - \-
+     - detailed_route.rst
