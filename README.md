@@ -25,7 +25,7 @@ The route is what keeps the block from sign-off. The full routes of the current 
 | starting utilization | 45% | 45.03% at freeze; the current netlist fills 40.19% of the frozen outline | floorplan (9913bdd), `scripts/check_floorplan` (1fb41d5) |
 | outline | 1.5 wide to 1 tall, fixed at RTL freeze | core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um | floorplan (9913bdd), doc/floorplan.rst |
 | supply grid | every macro on vccd1 and vssd1 | pass (`grid`, `macros`) | signoff, fifth release build (85515cf) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.120 ns (ideal clocks); after the tree +0.277 ns setup and +0.034 ns hold; at global route +0.101 ns setup and +0.020 ns hold; extracted -0.244 ns on 4 endpoints behind wire repeaters | fifth release build (85515cf), runs/release5.rst (placement and tree of 756f5ea, runs/release4.rst, runs/clock_tree.rst) |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.120 ns (ideal clocks); after the tree +0.277 ns setup and +0.034 ns hold; at global route +0.101 ns setup and +0.020 ns hold; extracted -0.244 ns on 4 endpoints, the worst behind wire repeaters | fifth release build (85515cf), runs/release5.rst (placement and tree of 756f5ea, runs/release4.rst, runs/clock_tree.rst) |
 | clock insertion delay | at most 3.5 ns | 2.776 to 3.254 ns extracted, worst macro clock pin 3.201 ns (met) | `scripts/insertion_delay.tcl`, fifth release build (85515cf) |
 | registers on port paths | within 500 ps of the mean arrival (3% of the period with macros) | 0.055 ns at ss in func, none over (met) | signoff `clocks`, fifth release build (85515cf) |
 | global route | no overflow | 20,861 after 100 extra iterations with 30% of met1 and met2 reserved (open; 2,628 on 756f5ea with the lighter setting, 325 on the second release run) | fifth release build (85515cf) |
@@ -33,7 +33,7 @@ The route is what keeps the block from sign-off. The full routes of the current 
 | no control output unknown after reset | four-state simulation | passes on the synthesized and final netlists | `scripts/reset_sim`, fifth release build (85515cf) |
 | static IR drop | 3% per rail | 0.69% on vccd1, 0.72% on vssd1 at 155.4 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, fifth release build (85515cf) |
 | DRC, LVS, antennas | clean | fail: 34,420 router violations after eight iterations, 16 of 19 DRC rule items, 342 LVS shorts and 58,253 wires on SRAM met1, 871 antenna nets (open) | signoff `routing`, `drc`, `lvs`, `antenna`, runs/release5.rst |
-| timing on extracted parasitics | setup and hold met in every mode | setup -0.244 ns in func (4 endpoints, lane 2's write data), recovery -0.540 ns in func and -0.993 ns in shift and capture (one reset pin of `ingest`); hold met; clock slew 128 ps at tt, none over 150 ps (slack open, clocks met) | signoff `slack`, `clocks`, runs/release5.rst |
+| timing on extracted parasitics | setup and hold met in every mode | setup -0.244 ns in func (4 endpoints, the worst on lane 2's write data), recovery -0.540 ns in func and -0.993 ns in shift and capture (one reset pin of `ingest`); hold met; clock slew 128 ps at tt, none over 150 ps (slack open, clocks met) | signoff `slack`, `clocks`, runs/release5.rst |
 | requirement 4 | global-route capacitance within 10% and slack within 500 ps of extraction | capacitance +12.9% to +37.7% off, because the overflowing global route's wire is 40% longer than the routed wire (open; within 4.4% on 756f5ea's route); slack up to 3.936 ns apart on detoured nets (open) | `scripts/rc_correlation.tcl`, fifth release build (85515cf) |
 | requirement 5 | no endpoint that met its margin after the tree fails at sign-off | 5 endpoints lost on the unrepaired route (open; 40 on 756f5ea) | `scripts/margin_check.tcl`, fifth release build (85515cf) |
 
