@@ -101,3 +101,25 @@ cell area                   537,697 um2  479,933 um2
 ==========================  ===========  ===========
 
 The CORDIC count is of the cells whose names begin with ``u_cordic.`` in the synthesized netlist. The whole netlist lost 7,023 cells, a little less than the CORDIC's 7,119, because synthesis shares and sizes differently around it.
+
+Area of one lane
+================
+
+To see how far the lanes could shrink, ``mac_lane`` of commit c2bb6d0 was synthesized alone with ``flow/synth.tcl`` (``TOP=mac_lane``, the same ABC script, before scan). It comes to 96,694 um2 in 10,832 cells, of which 1,833 are flops and 17 are clock gates:
+
+=========================================  ==========  =====
+Part                                       Area (um2)  Share
+=========================================  ==========  =====
+flops                                      37,508      39%
+the four Booth arrays                      32,684      34%
+combine, adders, muxes and step decode     26,502      27%
+=========================================  ==========  =====
+
+The flops are the vector copy (512), the sweep sums (256), the Booth arrays' carry-save outputs (244), the combine's carry-save outputs (128) and the pipeline, window, read and write registers. The Booth arrays' share is the area that went away when their operand bits were wired straight to the output registers in their place.
+
+Two changes were tried on the same synthesis, in a scratch copy of the RTL:
+
+* Rows of 17 bits with an inverted sign bit and one constant row, in place of rows sign-extended to 33 bits, which gives the same sum modulo 2^33 (checked for every 17-bit row value and each of the eight row weights by a scratch script, not kept): 93,720 um2, 3.1% less. ABC had already shared most of the copied sign bits.
+* 564 flops carry an enable in their netlist names (operand, window, read address and write registers), and load through a multiplexer. Clock gates in their place would save roughly one ``mux2`` each, about 6% of the lane, not measured.
+
+The flops are more than a third of the lane and the multipliers another third, and these changes together would take about a tenth off a lane, where a lane would have to shrink by about half to fit beside its banks (runs/detailed_route.rst, section "Tracks against wire"). Neither change is in the RTL.
