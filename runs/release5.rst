@@ -72,6 +72,8 @@ So the KLayout deck finds more m1.2 and m2.2 markers (8,685 and 5,106 against 6,
 
 The RC correlation fails on capacitance now (+12.9 to +37.7% against +2.8 to -4.4%), because the global route's wire, 7.2 m with its detours around the overflow, is longer than the 5.2 m that the router draws, and the global-route layer table (``flow/layer_rc_groute.tcl``) was scaled from the second release run's figures, whose global route overflowed by 325 under the light adjustment. Capacitance can be fitted again only on a route whose global route does not overflow.
 
+The global route was later rebuilt by make in a clean clone of commit 6ec5ece, from this build's tree (``make groute THREADS=4``, 2,240 s for the route). Its ``4_1_groute.odb`` and ``4_groute.odb`` are byte for byte the files that this build took from the probe (the same MD5 sum), with the same overflow of 20,861, so the reuse changed nothing.
+
 The flow's own final report agrees with sign-off. Its line ``final: worst setup slack -0.540 ns`` takes the worst of every max-delay check, which is the recovery check on ``u_ingest.tiles[0]``, -0.540 ns in both. Its path report (``final.timing.rpt``) and sign-off's ``setup.rpt`` for func at ss list the same four failing setup endpoints with the same slack: ``lane[2].u_lane.write_real_data[31]`` (-0.244 ns), ``lane[1].u_lane.im_one[5]`` (-0.047 ns), ``u_cordic.x[22]`` (-0.034 ns) and ``lane[1].u_lane.re_two[7]`` (-0.005 ns).
 
 Not checked
