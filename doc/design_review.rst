@@ -22,7 +22,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - At 45% of the core less the bare macro footprints, the logic ends at 71% to 84% density once scan, taps, the clock tree and repair are added.
      - high
      - Starting utilization counts the core less each macro and its pin-access halo. The halo width is derived from the signals at each edge and fixed in the floorplan script.
-     - Utilization check (fails on a wrong outline), and the routed run's overflow and final density. The placement of commit eaa0b1e ends at 59.5% of the free area (710,181 um2 with taps), and its global route still overflows (9,390), mostly where lane nets are pushed over the macros. After freeze the CORDIC was made iterative (53,353 cells) and lane 3 kept out of the north strip, and the global route of commit 078b259 ends at 325 overflow with 9 nets over macros, in the same floorplan. The finding stays open until a route is clean: the detailed route of that run ends the flow's eight iterations at 41,619 violations, where lanes 0 to 2 (about 332,000 um2 after placement) spill out of channel 1 (about 306,000 um2 of rows) into the gaps, channel 2 and the east strip (runs/detailed_route.rst). On the third release build (commit 2533c16) the detailed wire fills 51% of the channels' tracks and 59% of met2, and the router leaves 50,714 violations. Reserving 30% of met1 and met2 in the global route brings the router to 34,420 violations on the fifth release build (commit 85515cf), with more of them over the macros. A trial that gave each lane its own bank column routed worse, so smaller lanes, a change to the plan after freeze, are the open way, and that change has not been made.
+     - Utilization check (fails on a wrong outline), and the routed run's overflow and final density. The placement of commit eaa0b1e ends at 59.5% of the free area (710,181 um2 with taps), and its global route still overflows (9,390), mostly where lane nets are pushed over the macros. After freeze the CORDIC was made iterative (53,353 cells) and lane 3 kept out of the north strip, and the global route of commit 078b259 ends at 325 overflow with 9 nets over macros, in the same floorplan. The finding stays open until a route is clean: the detailed route of that run ends the flow's eight iterations at 41,619 violations, where lanes 0 to 2 (about 332,000 um2 after placement) spill out of channel 1 (about 306,000 um2 of rows) into the gaps, channel 2 and the east strip (runs/detailed_route.rst). On the third release build (commit 2533c16) the detailed wire fills 51% of the channels' tracks and 59% of met2, and the router leaves 50,714 violations. Reserving 30% of met1 and met2 in the global route brings the router to 34,420 violations on the fifth release build (commit 85515cf), with more of them over the macros. A trial that gave each lane its own bank column routed worse. The same netlist and flow in a core 4.8% larger each way (33% as specified) routes to 808 violations, and 9.5% larger (26%) to 328 (runs/larger_core.rst), so the fault stands at the specified 45%: it needs either a larger outline or lanes about a third smaller, and neither change has been made.
    * - R3
      - Tile length 6 or 65 with continuous input leaves no free line buffer for the 192-word scratch at the tile's end.
      - high

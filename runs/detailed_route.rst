@@ -125,7 +125,7 @@ all    9.96                5.05                51%
 
 The router left 50,714 violations there, 70% of them met1 and met2 shorts. Half of every track in the channels is wire, and met2, which also carries every vertical pin escape and every crossing of the row gaps, is at 59%. The placement does not cause this by crowding alone: the markers follow the logic at every density (first table above). The cause is the wire itself, 4.09 m of half-perimeter length for 53,000 cells, because each lane is drawn out along a channel 121 um tall. A lane is about 97,000 um2 at synthesis (37,000 um2 of it flops, counted on the netlist of commit 756f5ea) and about 113,000 um2 after scan and the tree, so at the placer's density of 0.60 it would need 1,560 um of channel 1, twice its bank column.
 
-The route can therefore only come clean with less wire in the same tracks: lanes that fit beside their own banks, by a floorplan that gives each lane a compact area or by smaller lanes. The outline is fixed by the specification's utilization, so a larger core is not open. Both remaining changes alter the plan after freeze and need its review again.
+The route can therefore only come clean with less wire in the same tracks: lanes that fit beside their own banks, by a floorplan that gives each lane a compact area or by smaller lanes. The outline is fixed by the specification's utilization, so a larger core is not open. Both remaining changes alter the plan after freeze and need its review again. Two later probes placed and routed the same netlist in larger cores and confirm the cause: 4.8% larger each way the route ends at 808 violations, 9.5% larger at 328 (runs/larger_core.rst).
 
 Heavier met1 adjustment
 =======================

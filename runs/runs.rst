@@ -537,3 +537,53 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - detailed_route.rst
+   * - router restarted on the fifth release build's route
+     - 6ec5ece (``5_route.odb`` of 85515cf, 12 threads, 40 iterations asked for)
+     - detailed route; stopped in its seventh iteration with DRT-1231
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,961 router violations after the sixth iteration
+     - \-
+     - larger_core.rst
+   * - one lane synthesized alone
+     - c2bb6d0 (``TOP=mac_lane``, scratch copy)
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 96,694 (93,720 with 17-bit Booth rows)
+     - synthesis.rst
+   * - probe A, core 4.8% larger each way (2651.90 x 1768.00 um)
+     - 6ec5ece with ``frozen_core`` changed
+     - detailed route, the flow's eight iterations
+     - -4.088 (global route, not repaired)
+     - -43.360 (global route)
+     - +0.033 (global route)
+     - 876
+     - 808 router violations
+     - \-
+     - larger_core.rst
+   * - probe B, core 9.5% larger each way (2770.12 x 1846.88 um)
+     - 6ec5ece with ``frozen_core`` changed
+     - detailed route, the flow's eight iterations
+     - -6.507 (global route, not repaired)
+     - -60.815 (global route)
+     - -0.038 at ff (global route)
+     - 65
+     - 328 router violations
+     - \-
+     - larger_core.rst
+   * - probe B with repair at global route
+     - 6ec5ece with ``frozen_core`` changed and repair allowed below 500 overflow
+     - detailed route; stopped in its first iteration with DRT-1231 on 35 pins
+     - +0.129 (global route, repaired)
+     - 0.000 (global route)
+     - +0.006 (global route)
+     - 65
+     - \-
+     - \-
+     - larger_core.rst

@@ -1,0 +1,131 @@
+================================
+The same netlist in larger cores
+================================
+
+The records of the detailed route (runs/detailed_route.rst, section "Tracks against wire") put the cause of the unfinished routes in the channels' tracks: the routed wire fills half of them, and the router cannot finish there. Two probes test that cause directly. They place and route the netlist of the fifth release build (commit 85515cf, the same synthesis) with the flow of commit 6ec5ece in a larger core, and change nothing else: the floorplan script derives the rows, channels, gaps, pins, grid and placement regions from the core size as it always does.
+
+These are probes, not candidates. The specification fixes the outline at RTL freeze at 45% starting utilization, and both cores lie far below it.
+
+Cores
+=====
+
+========================================  =================  =================  =================
+Figure                                    frozen outline     probe A            probe B
+========================================  =================  =================  =================
+core (um)                                 2530.00 x 1686.40  2651.90 x 1768.00  2770.12 x 1846.88
+utilization as specified, frozen netlist  45.0%              33.3%              26.3%
+channel 1 and channel 2 (um)              170.0 and 161.9    211.4 and 203.3    252.8 and 237.8
+east strip beside rows A and B (um)       180.8              302.7              420.9
+========================================  =================  =================  =================
+
+Probe A is 80 um taller than the frozen outline and probe B 160 um, each 1.5 times as wide. The macros keep their sizes and halos, so nearly all of the growth goes to the channels, the gaps' height stays, and the placeable area grows by 35% (A) and 71% (B).
+
+Probe B
+=======
+
+Run in ``/work/p7``, a clone of 6ec5ece with ``frozen_core`` changed. The synthesis was taken from the fifth release build's folder, whose inputs are the same, and ``make groute route THREADS=10`` ran the floorplan and every stage after it.
+
+.. code-block:: text
+
+   place: worst setup slack 0.071 ns, total 0.000 ns
+   cts: worst setup slack 0.252 ns, total 0.000 ns
+   groute: overflow 65 in the congestion report
+   groute: routed in 695 s
+   met1            540707        235239           43.51%             1 /  0 / 21
+   met2            449899        213214           47.39%             0 /  1 / 34
+   met3            450035        168756           37.50%             0 /  0 /  0
+   met4            337636         86143           25.51%             0 /  1 / 10
+   [INFO DRT-0199]   Number of violations = 57176.
+   [INFO DRT-0199]   Number of violations = 27872.
+   [INFO DRT-0199]   Number of violations = 21499.
+   [INFO DRT-0199]   Number of violations = 6301.
+   [INFO DRT-0199]   Number of violations = 1418.
+   [INFO DRT-0199]   Number of violations = 632.
+   [INFO DRT-0199]   Number of violations = 420.
+   [INFO DRT-0199]   Number of violations = 328.
+   route: 328 router violations, 914 antenna nets, 0 unrouted nets after 0 antenna rounds
+   route: 1470 s
+
+================================================  ======================  ======================
+Figure                                            fifth release build     probe B
+================================================  ======================  ======================
+global route overflow                             20,861                  65
+met1 and met2 use in the global route             68.0% and 80.8%         43.5% and 47.4%
+router violations after iteration 0               134,046                 57,176
+router violations after the flow's 8 iterations   34,420                  328
+detailed route time                               6,853 s                 1,470 s
+detailed wire                                     5.18 m                  4.99 m
+================================================  ======================  ======================
+
+The same scripts and settings that leave 34,420 violations in the frozen outline leave 328 in probe B, in a fifth of the time, and its global route nearly fits (65 overflow). The wire is a little shorter, not longer, although the die is 20% larger. The cells still fill channel 1 from halo to halo, and the lanes keep their shape. What changed is the number of tracks over them: channel 1 is 253 um tall instead of 170.
+
+.. image:: larger_core_violations.png
+
+The picture is probe B's tree (``scripts/unit_map`` with ``--violations``, the same colours as the release pictures) with the 328 markers. 140 of them lie within 45 um of the turned line buffers, 132 of those ``NS Metal`` on met4 at their pin edges, where the fifth release build has a row of markers too. 98 lie at the mouth of the gap between banks 1 and 2 in channel 1, where the clock trunk rises, and the other 90 are spread over the channels.
+
+The global route stage skips repair while any overflow is left, so probe B's timing at global route stood at -6.507 ns, on a ``mux4_2`` in ``lane[1]`` that drives 1.389 pF into ``result_im[14]``, and its 914 antenna nets were not repaired.
+
+Probe A
+=======
+
+Run in ``/work/p8`` the same way, on 4 threads to the global route and 5 for the detailed route:
+
+.. code-block:: text
+
+   place: worst setup slack -0.185 ns, total -1.558 ns
+   cts: worst setup slack -0.191 ns, total -2.035 ns
+   groute: overflow 876 in the congestion report
+   met1            449273        254262           56.59%             2 /  1 / 278
+   met2            373566        244233           65.38%             1 /  2 / 436
+   met3            372403        169253           45.45%             1 /  1 / 54
+   met4            279163         96549           34.59%             1 /  2 / 108
+   [INFO DRT-0199]   Number of violations = 68210.
+   [INFO DRT-0199]   Number of violations = 32709.
+   [INFO DRT-0199]   Number of violations = 26053.
+   [INFO DRT-0199]   Number of violations = 8571.
+   [INFO DRT-0199]   Number of violations = 3194.
+   [INFO DRT-0199]   Number of violations = 1565.
+   [INFO DRT-0199]   Number of violations = 1005.
+   [INFO DRT-0199]   Number of violations = 808.
+   route: 808 router violations, 932 antenna nets, 0 unrouted nets after 0 antenna rounds
+   route: 3289 s
+
+=====================================  ===============  ===============  ===============
+Figure                                 frozen outline   probe A          probe B
+=====================================  ===============  ===============  ===============
+placeable area (um2)                   1,194,037        1,616,004        2,043,450
+global route overflow                  20,861           876              65
+met1 and met2 use in the global route  68.0% and 80.8%  56.6% and 65.4%  43.5% and 47.4%
+router violations after iteration 0    134,046          68,210           57,176
+after the flow's 8 iterations          34,420           808              328
+detailed wire (m)                      5.18             5.34             4.99
+=====================================  ===============  ===============  ===============
+
+A core 80 um taller, 4.8% larger each way, takes the route from 34,420 to 808 violations in the same eight iterations, still falling by a fifth an iteration at the end. Between the frozen outline and probe A the route changes character: the first iteration's count halves, and the iterations after the third remove most of what is left instead of 5 to 10%.
+
+The repair path at global route
+===============================
+
+With 65 overflow the flow skips repair, as it must on the frozen outline. To see what a routable block meets next, probe B's global route stage was run again with repair allowed below 500 overflow (``flow/groute_repair.tcl`` and ``flow/droute.tcl`` changed in the probe's clone only). Repair on routed lengths took setup from -6.507 to +0.129 ns and hold to +0.006 ns (384 buffers, 108 cells resized), and the antenna repair inserted diodes on 1,611 nets. Two faults of that path showed, which no run of the frozen outline has reached, because its global route always overflows:
+
+* The detailed router stopped in its first iteration with ``[ERROR DRT-1231] Pin lane\[0\].u_lane.cell1183/A1 does not have access point`` and 34 more pins like it, on nets without diodes. The same pins, or most of them, failed after ``optimize_mirroring`` (the repair's legalization had undone the mirroring of the place and tree stages), after clearing the 2,588 preferred access points that the repair left in the database, after legalizing again with one site of padding, after clearing the masters' 3,541 stored pin-access sets as well, and with ``repair_antennas -jumper_only``, which fixed none of its 1,608 violations and inserted nothing. With the same repair and no antenna repair at all, the router passed 30% of its first iteration without the error, where the failing runs met it at once. So the antenna repair call leaves the database in a state that the detailed router cannot use, whether or not it adds diodes.
+* After the repair, the tree's insertion delay read 2.134 to 3.252 ns at the slow corner (1.864 to 3.252 ns without the antenna repair), against 2.799 to 3.450 ns before it, although no cell whose name marks it as part of the tree changed its master. It was not explained.
+
+The restarted route of the fifth release build stopped with the same error in its seventh iteration (``u_cordic.cell291/S0``), see below, so the error is not only a matter of the diodes.
+
+More iterations in the frozen outline
+=====================================
+
+Before the probes, the router was started again on the fifth release build's ``5_route.odb`` (12 threads, 40 iterations asked for), to see whether iterations beyond the flow's eight would finish that route. The restarted router repeats its schedule from the start, and its first three iterations leave the count where it was:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34444.
+   [INFO DRT-0199]   Number of violations = 34452.
+   [INFO DRT-0199]   Number of violations = 34444.
+   [INFO DRT-0199]   Number of violations = 32416.
+   [INFO DRT-0199]   Number of violations = 31074.
+   [INFO DRT-0199]   Number of violations = 29961.
+   [ERROR DRT-1231] Pin u_cordic.cell291/S0 does not have access point
+
+Each later iteration took about 12 minutes and removed 4 to 6% of the violations, and the run stopped in its seventh iteration with the error above. At a steady 5% an iteration, 30,000 violations would need about 200 more iterations, some 40 hours, to reach zero.
