@@ -108,13 +108,13 @@ The repair path at global route
 
 With 65 overflow the flow skips repair, as it must on the frozen outline. To see what a routable block meets next, probe B's global route stage was run again with repair allowed below 500 overflow (``flow/groute_repair.tcl`` and ``flow/droute.tcl`` changed in the probe's clone only). Repair on routed lengths took setup from -6.507 to +0.129 ns and hold to +0.006 ns (384 buffers, 108 cells resized), and the antenna repair inserted diodes on 1,611 nets. Two faults of that path showed, which no run of the frozen outline has reached, because its global route always overflows:
 
-* The detailed router stopped in its first iteration with ``[ERROR DRT-1231] Pin lane\[0\].u_lane.cell1183/A1 does not have access point`` and 34 more pins like it, on nets without diodes. The same pins, or most of them, failed after ``optimize_mirroring`` (the repair's legalization had undone the mirroring of the place and tree stages), after clearing the 2,588 preferred access points that the repair left in the database, after legalizing again with one site of padding, after clearing the masters' 3,541 stored pin-access sets as well, and with ``repair_antennas -jumper_only``, which fixed none of its 1,608 violations and inserted nothing. With the same repair and no antenna repair at all, the router met no DRT-1231. Its route (10 threads, no iteration cap below 500 overflow) went as follows, 3 to 13 minutes an iteration, and was stopped after the tenth to land this record:
+* The detailed router stopped in its first iteration with ``[ERROR DRT-1231] Pin lane\[0\].u_lane.cell1183/A1 does not have access point`` and 34 more pins like it, on nets without diodes. The same pins, or most of them, failed after ``optimize_mirroring`` (the repair's legalization had undone the mirroring of the place and tree stages), after clearing the 2,588 preferred access points that the repair left in the database, after legalizing again with one site of padding, after clearing the masters' 3,541 stored pin-access sets as well, and with ``repair_antennas -jumper_only``, which fixed none of its 1,608 violations and inserted nothing. With the same repair and no antenna repair at all, the router met no DRT-1231. Its route (10 threads, no iteration cap below 500 overflow) went as follows, 3 to 13 minutes an iteration, and was stopped after the fifteenth to land this record, so the antenna repair that the route stage runs on a clean route was not reached:
 
 .. code-block:: text
 
-   110567 73908 62679 28302 12364 7214 4634 3216 2598 2059
+   110567 73908 62679 28302 12364 7214 4634 3216 2598 2059 1146 710 480 419 376
 
-So the antenna repair call leaves the database in a state that the detailed router cannot use, whether or not it adds diodes. The repair at global route also makes the route harder: the unrepaired database of probe B started at 57,176 and stood at 328 after eight iterations, the repaired one at 110,567 and 3,216.
+So the antenna repair call leaves the database in a state that the detailed router cannot use, whether or not it adds diodes. The repair at global route also makes the route harder: the unrepaired database of probe B started at 57,176 and stood at 328 after eight iterations, the repaired one at 110,567 and 3,216. The lost mirroring is not the cause. With ``optimize_mirroring`` on the repaired database (26,056 cells mirrored, wire 1.6% shorter) the first iteration still ended at 105,978 (5 threads). What else in the repair doubles the first count was not found.
 * After the repair, the tree's insertion delay read 2.134 to 3.252 ns at the slow corner (1.864 to 3.252 ns without the antenna repair), against 2.799 to 3.450 ns before it, although no cell whose name marks it as part of the tree changed its master. It was not explained.
 
 The restarted route of the fifth release build stopped with the same error in its seventh iteration (``u_cordic.cell291/S0``), see below, so the error is not only a matter of the diodes.

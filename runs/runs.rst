@@ -589,11 +589,11 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - larger_core.rst
    * - probe B with repair at global route, no antenna repair
      - as above, with the antenna repair at global route left out
-     - detailed route, ten iterations, stopped
+     - detailed route, fifteen iterations, stopped
      - +0.110 (global route, repaired)
      - 0.000 (global route)
      - +0.008 (global route)
      - 65
-     - 2,059 router violations after the tenth iteration
+     - 376 router violations after the fifteenth iteration
      - \-
      - larger_core.rst
