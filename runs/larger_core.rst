@@ -101,7 +101,7 @@ after the flow's 8 iterations          34,420           808              328
 detailed wire (m)                      5.18             5.34             4.99
 =====================================  ===============  ===============  ===============
 
-A core 80 um taller, 4.8% larger each way, takes the route from 34,420 to 808 violations in the same eight iterations, still falling by a fifth an iteration at the end. Between the frozen outline and probe A the route changes character: the first iteration's count halves, and the iterations after the third remove most of what is left instead of 5 to 10%.
+A core 80 um taller, 4.8% larger each way, takes the route from 34,420 to 808 violations in the same eight iterations, still falling by a fifth an iteration at the end. Between the frozen outline and probe A the route changes character: the first iteration's count halves, and the fourth to sixth iterations each remove half or more of what is left, where in the frozen outline the same iterations remove 13 to 25%.
 
 The repair path at global route
 ===============================
