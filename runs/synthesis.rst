@@ -122,4 +122,4 @@ Two changes were tried on the same synthesis, in a scratch copy of the RTL:
 * Rows of 17 bits with an inverted sign bit and one constant row, in place of rows sign-extended to 33 bits, which gives the same sum modulo 2^33 (checked for every 17-bit row value and each of the eight row weights by a scratch script, not kept): 93,720 um2, 3.1% less. ABC had already shared most of the copied sign bits.
 * 564 flops carry an enable in their netlist names (operand, window, read address and write registers), and load through a multiplexer. Clock gates in their place would save roughly one ``mux2`` each, about 6% of the lane, not measured.
 
-The flops are more than a third of the lane and the multipliers another third, and these changes together would take about a tenth off a lane, where a lane would have to shrink by about half to fit beside its banks (runs/detailed_route.rst, section "Tracks against wire"). Neither change is in the RTL.
+The flops are more than a third of the lane and the multipliers another third, and these changes together would take about a tenth off a lane, where a lane would have to shrink by about half to fit beside its banks (runs/detailed_route.rst, section "Tracks against wire"), and by about a third to give the frozen outline the placeable area per cell of the smaller probe that routed (runs/larger_core.rst). Neither change is in the RTL.
