@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir $::env(TOP) setup.tcl]
 source [file join $flow_dir stages.tcl]
+source [file join $flow_dir antenna.tcl]
 
 set ::clock_tree_built 1
 load_stage 4_groute
@@ -8,17 +9,22 @@ set_propagated_clock [all_clocks]
 set start [clock seconds]
 
 # DETAILED ROUTE
-# While the global route overflows, the route stops after iteration 7. Nets
-# whose guides cross a macro cannot be finished there, and on the release
-# run's overflow of 9,390 each iteration took 22 to 24 minutes on 8 threads
-# while the violations fell only from 199,941 to 159,254. What is left
-# stands in the violation count. A route without overflow runs to the end.
+# A route that the global route stage did not repair, because its overflow
+# was over the limit, stops after iteration 7. Nets whose guides cross a
+# macro cannot be finished there, and on the release run's overflow of 9,390
+# each iteration took 22 to 24 minutes on 8 threads while the violations
+# fell only from 199,941 to 159,254. What is left stands in the violation
+# count. A repaired route runs to the end.
 set handle [open $out_dir/4_groute.overflow]
 set overflow [string trim [read $handle]]
 close $handle
 if {![string is integer -strict $overflow]} { error "route: no overflow figure from the global route" }
 set route_options [list -output_drc $out_dir/5_route.drc.rpt -output_maze $out_dir/5_route.maze.log -verbose 1]
-if {$overflow > 0} {
+set handle [open $out_dir/4_groute.repaired]
+set repaired [string trim [read $handle]]
+close $handle
+if {$repaired ni {0 1}} { error "route: no repair flag from the global route" }
+if {!$repaired} {
   lappend route_options -droute_end_iter 7
 }
 puts "route: global route overflow $overflow"
@@ -35,7 +41,7 @@ close $handle
 set round 0
 set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
 if {$antenna_nets > 0 && $violations == 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  repair_antennas_in_place 1 10
   tee -variable route_messages [list detailed_route {*}$route_options]
   incr round
   set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]

@@ -114,10 +114,53 @@ With 65 overflow the flow skips repair, as it must on the frozen outline. To see
 
    110567 73908 62679 28302 12364 7214 4634 3216 2598 2059 1146 710 480 419 376
 
-So the antenna repair call leaves the database in a state that the detailed router cannot use, whether or not it adds diodes. The repair at global route also makes the route harder: the unrepaired database of probe B started at 57,176 and stood at 328 after eight iterations, the repaired one at 110,567 and 3,216. The lost mirroring is not the cause. With ``optimize_mirroring`` on the repaired database (26,056 cells mirrored, wire 1.6% shorter) the first iteration still ended at 105,978 (5 threads). What else in the repair doubles the first count was not found.
-* After the repair, the tree's insertion delay read 2.134 to 3.252 ns at the slow corner (1.864 to 3.252 ns without the antenna repair), against 2.799 to 3.450 ns before it, although no cell whose name marks it as part of the tree changed its master. It was not explained.
+So the antenna repair call leaves the database in a state that the detailed router cannot use, whether or not it adds diodes. The repair at global route also makes the route harder: the unrepaired database of probe B started at 57,176 and stood at 328 after eight iterations, the repaired one at 110,567 and 3,216. The lost mirroring is not the cause. With ``optimize_mirroring`` on the repaired database (26,056 cells mirrored, wire 1.6% shorter) the first iteration still ended at 105,978 (5 threads). What else in the repair doubles the first count was not found, and the next section narrows it down.
+* After the repair, the tree's insertion delay read 2.134 to 3.252 ns at the slow corner (1.864 to 3.252 ns without the antenna repair), against 2.799 to 3.450 ns before it, although no cell whose name marks it as part of the tree changed its master. The next section gives the cause.
 
 The restarted route of the fifth release build stopped with the same error in its seventh iteration (``u_cordic.cell291/S0``), see below, so the error is not only a matter of the diodes.
+
+Causes of the repair path's faults
+==================================
+
+Probe B's global route stage was then run again from the same ``4_1_groute.odb``, changing one step at a time, in scratch folders (6 threads for the stage, 4 to 10 for the router). Three faults were found. Their fixes are in ``flow/groute_repair.tcl``, ``flow/antenna.tcl`` and ``flow/droute.tcl``.
+
+* The antenna repair ran while the clock trunk nets held the detailed wires that ``flow/groute.tcl`` gives them, and it then took the whole block for routed:
+
+  .. code-block:: text
+
+     [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+
+  After ``repair_antennas -jumper_only``, which inserted nothing, 51,201 signal nets and 1,522 clock nets carried wires made from the global route, where only the 817 trunk nets had wires before. The detailed router read those as routed nets and stopped with DRT-1231. In the same mode the stage's own antenna check covered only the wired nets. On the frozen outline's global route it reported 6 nets, and 947 nets (1,133 pins) once it sees the global route. The trunk wires are now detached while antennas are repaired and checked, and attached again after.
+* The repair legalized with every cell free. On the run without antenna repair that flipped the mirrored cells back (half-perimeter wire 4,003,367 to 4,070,094 um) and moved clock sinks off their trunk wires, and the incremental route then dropped 649 of the 817 trunk wires. The cells that repair left alone are now locked around that legalization, as in the ECO stage, and all 817 wires stay.
+* The antenna repair legalizes its diodes after each of its iterations. With the other cells free that moved or flipped 27,258 cells, and the router stopped on a trunk net whose driver had moved. With every cell locked it still flipped 673 cells in place. One of them was the trunk driver ``clk_tap_row_b_east_driver`` (MY to R0), whose output pin then lay 2.1 um off its wire:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin clk_tap_row_b_east_driver/X does not have access point
+
+  ``repair_antennas_in_place`` locks every cell for the repair and turns each cell that kept its place back to its orientation (672 on the probe). A trunk net with a pin on a cell that repair moved or flipped, a resized one, loses its wire to the detailed router (14 nets). The route stage's antenna round uses the same procedure.
+
+Repair now runs below an overflow of 500 (``repair_overflow_limit`` in ``flow/groute_settings.tcl``), where before it needed none, and a repaired route is detail-routed without the iteration cap. The frozen outline's overflow of 20,861 is far over the limit, and its stage result is unchanged: from the fifth release build's ``4_1_groute.odb`` the new stage gives a DEF and route guides with the same MD5 as before.
+
+=========================================  ==================  =========================  =========================
+Figure, probe B                            no repair           repair, first try          repair with the fixes
+=========================================  ==================  =========================  =========================
+setup at global route (estimate)           -6.507 ns           +0.129 ns                  +0.190 ns
+hold at global route, fast (estimate)      -0.038 ns           +0.006 ns                  +0.051 ns
+antenna nets left                          914 (routed)        3 (router's count)         17
+cells moved or flipped by the stage        0                   27,258                     84
+trunk wires kept                           817                 168 (no antenna repair)    803
+router, first iteration                    57,176              DRT-1231 (110,567 without  104,055
+                                                               antenna repair)
+router, after eight iterations             328                 3,216 (no antenna repair)  2,717
+=========================================  ==================  =========================  =========================
+
+The fixed stage inserted 4,656 diodes and 632 jumpers. Its router ran without DRT-1231. The third column's router figures come from the run with the fixes in the form first tried, which restored orientations after the antenna check and left no antenna net (``flow/groute_repair.tcl`` as committed checks after restoring, and leaves 17). The committed stage was run too, and its router for its first iteration only (4 threads): 102,381 violations, no DRT-1231.
+
+Two points stay open:
+
+* The repaired block still starts the detailed route at twice the count of the unrepaired one. The diodes are not the cause: without its 4,656 diodes the repaired database still gave 100,842 in the first iteration. An incremental route in a new session is not the cause either: with nothing changed it left 57,176, as before. In one trial, master swaps in place made that incremental route re-route all 59,015 nets, and the first iteration then gave 27,858, half the count of the stage's own global route. That route was not pursued further.
+* The stage's insertion-delay figure after repair is an estimate that the repair's incremental route corrupts. The timer warns of ``EST-0026 Missing route to pin`` on 217 trunk nets, and the figure moved from 2.799-3.450 ns to 2.000-3.127 ns with no tree cell changed. Hold repair at global route works on those estimates. The insertion-delay figure of record stays that of ``scripts/insertion_delay.tcl`` on the extracted final block, which this probe has not reached.
 
 More iterations in the frozen outline
 =====================================

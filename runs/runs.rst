@@ -597,3 +597,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 376 router violations after the fifteenth iteration
      - \-
      - larger_core.rst
+   * - probe B, repair at global route with the fixes to the repair path
+     - this commit's ``flow/groute_repair.tcl``, ``flow/antenna.tcl`` and ``flow/droute.tcl`` on probe B's ``4_1_groute.odb``
+     - detailed route, no DRT-1231 (run still going when recorded)
+     - +0.190 (global route, repaired)
+     - 0.000 (global route)
+     - +0.051 (global route)
+     - 65
+     - 104,055 router violations after the first iteration, 2,717 after the eighth
+     - \-
+     - larger_core.rst
