@@ -155,11 +155,17 @@ router, first iteration                    57,176              DRT-1231 (110,567
 router, after eight iterations             328                 3,216 (no antenna repair)  2,717
 =========================================  ==================  =========================  =========================
 
-The fixed stage inserted 4,656 diodes and 632 jumpers. Its router ran without DRT-1231. The third column's router figures come from the run with the fixes in the form first tried, which restored orientations after the antenna check and left no antenna net (``flow/groute_repair.tcl`` as committed checks after restoring, and leaves 17). The committed stage was run too, and its router for its first iteration only (4 threads): 102,381 violations, no DRT-1231.
+The fixed stage inserted 4,656 diodes and 632 jumpers. Its router ran without DRT-1231. The third column's router figures come from the run with the fixes in the form first tried, which restored orientations after the antenna check and left no antenna net (``flow/groute_repair.tcl`` as committed checks after restoring, and leaves 17). The committed stage was run too, and its router for its first iteration only (4 threads): 102,381 violations, no DRT-1231. The route of the first form ran on 10 threads without an iteration cap and was stopped after its twelfth iteration, 2 h 0 min in, when the iterations had grown to 17 and 27 minutes:
+
+.. code-block:: text
+
+   104055 64627 53068 20621 8113 4712 3290 2717 2373 2162 1407 1125
+
+The route stage's antenna round, which runs once the route is clean, was therefore not reached with the new procedure.
 
 Two points stay open:
 
-* The repaired block still starts the detailed route at twice the count of the unrepaired one. The diodes are not the cause: without its 4,656 diodes the repaired database still gave 100,842 in the first iteration. An incremental route in a new session is not the cause either: with nothing changed it left 57,176, as before. In one trial, master swaps in place made that incremental route re-route all 59,015 nets, and the first iteration then gave 27,858, half the count of the stage's own global route. That route was not pursued further.
+* The repaired block still starts the detailed route at twice the count of the unrepaired one. The diodes are not the cause: without its 4,656 diodes the repaired database still gave 100,842 in the first iteration. An incremental route in a new session is not the cause either: with nothing changed it left 57,176, as before. In one trial, master swaps in place made that incremental route re-route all 59,015 nets, and the first iteration then gave 27,858, half the count of the stage's own global route. The same re-route of every net did not help the repaired database (102,325 against 102,381) or the frozen outline's global route of the fifth release build (133,748 against 134,046), so it is no remedy, and why it helped the unrepaired probe is not known.
 * The stage's insertion-delay figure after repair is an estimate that the repair's incremental route corrupts. The timer warns of ``EST-0026 Missing route to pin`` on 217 trunk nets, and the figure moved from 2.799-3.450 ns to 2.000-3.127 ns with no tree cell changed. Hold repair at global route works on those estimates. The insertion-delay figure of record stays that of ``scripts/insertion_delay.tcl`` on the extracted final block, which this probe has not reached.
 
 More iterations in the frozen outline

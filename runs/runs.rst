@@ -598,12 +598,12 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - larger_core.rst
    * - probe B, repair at global route with the fixes to the repair path
-     - this commit's ``flow/groute_repair.tcl``, ``flow/antenna.tcl`` and ``flow/droute.tcl`` on probe B's ``4_1_groute.odb``
-     - detailed route, no DRT-1231 (run still going when recorded)
+     - the fixes of d51e872 on probe B's ``4_1_groute.odb``, in the first form described in larger_core.rst
+     - detailed route, twelve iterations without DRT-1231, stopped
      - +0.190 (global route, repaired)
      - 0.000 (global route)
      - +0.051 (global route)
      - 65
-     - 104,055 router violations after the first iteration, 2,717 after the eighth
+     - 104,055 router violations after the first iteration, 2,717 after the eighth, 1,125 after the twelfth
      - \-
      - larger_core.rst
