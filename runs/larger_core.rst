@@ -148,8 +148,9 @@ Figure, probe B                            no repair           repair, first try
 setup at global route (estimate)           -6.507 ns           +0.129 ns                  +0.190 ns
 hold at global route, fast (estimate)      -0.038 ns           +0.006 ns                  +0.051 ns
 antenna nets left                          914 (routed)        3 (router's count)         17
-cells moved or flipped by the stage        0                   27,258                     84
+cells moved or flipped by the stage        0                   26,272                     84
 trunk wires kept                           817                 168 (no antenna repair)    803
+signal nets with wires before the router   0                   49,595                     0
 router, first iteration                    57,176              DRT-1231 (110,567 without  104,055
                                                                antenna repair)
 router, after eight iterations             328                 3,216 (no antenna repair)  2,717
