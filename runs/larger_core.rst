@@ -166,7 +166,7 @@ The route stage's antenna round, which runs once the route is clean, was therefo
 
 Two points stay open:
 
-* The repaired block still starts the detailed route at twice the count of the unrepaired one. The diodes are not the cause: without its 4,656 diodes the repaired database still gave 100,842 in the first iteration. An incremental route in a new session is not the cause either: with nothing changed it left 57,176, as before. In one trial, master swaps in place made that incremental route re-route all 59,015 nets, and the first iteration then gave 27,858, half the count of the stage's own global route. The same re-route of every net did not help the repaired database (102,325 against 102,381) or the frozen outline's global route of the fifth release build (133,748 against 134,046), so it is no remedy, and why it helped the unrepaired probe is not known.
+* The repaired block still starts the detailed route at twice the count of the unrepaired one. Taken a step at a time (8 to 10 threads, first iteration only), electrical repair alone (384 buffers, 108 cells resized) gave 66,580, and electrical repair followed by the antenna repair 97,649, so most of the rise comes with the antenna repair, which inserted 4,679 diodes and 656 jumpers there. The diodes themselves are not the cause: without its 4,656 diodes the fully repaired database still gave 100,842. That leaves the jumpers and the nets that the antenna repair routes again, which were not separated. An incremental route in a new session is not the cause either: with nothing changed it left 57,176, as before. In one trial, master swaps in place made that incremental route re-route all 59,015 nets, and the first iteration then gave 27,858, half the count of the stage's own global route. The same re-route of every net did not help the repaired database (102,325 against 102,381) or the frozen outline's global route of the fifth release build (133,748 against 134,046), so it is no remedy, and why it helped the unrepaired probe is not known.
 * The stage's insertion-delay figure after repair is an estimate that the repair's incremental route corrupts. The timer warns of ``EST-0026 Missing route to pin`` on 217 trunk nets, and the figure moved from 2.799-3.450 ns to 2.000-3.127 ns with no tree cell changed. Hold repair at global route works on those estimates. The insertion-delay figure of record stays that of ``scripts/insertion_delay.tcl`` on the extracted final block, which this probe has not reached.
 
 More iterations in the frozen outline
