@@ -42,11 +42,11 @@ Stages
    * - ``groute``
      - ``flow/groute.tcl``, ``groute_repair.tcl``, ``groute_settings.tcl``
      - ``4_1_groute.odb``, ``4_groute.odb``
-     - global route, clock trunk first; then, in a new session, repair on routed lengths and antenna diodes when the overflow is under 500, and the stage's reports
+     - global route, clock trunk first; then, in a new session, repair on routed lengths when the overflow is under 500, and the stage's reports
    * - ``route``
      - ``flow/droute.tcl``
      - ``5_route.odb``
-     - detailed route; an antenna round when it is clean
+     - detailed route; up to three antenna rounds on a repaired route
    * - ``final``
      - ``flow/finish.tcl``, ``flow/stream.py``
      - ``6_final.odb``, ``6_final.gds``
@@ -153,9 +153,10 @@ Repair and routing
 * ``conb_1`` gets one site of padding on each side before each legalization, because it breaks npc.2 beside some cells.
 * The nets typed ``CLOCK`` are routed first and alone, globally and in detail, while every other net's pins are taken off their nets. The global route of the signals then leaves their wires as they are. Routed together with the signals, the trunk detoured round the congested gap above the ``clk`` pin. The tree stage types every ``clk`` net that drives a clock buffer or gate, from the trunk down to the nets above the leaves, and leaves the leaf nets to the signal route.
 * Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 30% on met1 and met2 and 5% on met3, and 100 extra iterations. Of five settings probed on one tree this one left the detailed router the fewest violations, although its global route overflows more, and it sends nets over the macros where the route overflows (runs/detailed_route.rst, section "Adjustment probes"). The reductions are set in the global-route stage, because the placer reads them too and would inflate the cells.
-* The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths and antenna repair run only when the overflow is under 500 (``repair_overflow_limit`` in ``flow/groute_settings.tcl``), because each of their changes re-routes with the rip-up iterations. On an overflowing route antenna repair ran for over an hour in the router's search for nets near congested gcells, and an incremental route after a repair that changed nothing had not ended after 22 minutes.
-* Repair legalizes only new and resized cells, with the others locked. The antenna repair runs with every cell locked, and each cell that it flipped in place gets its orientation back (``repair_antennas_in_place`` in ``flow/antenna.tcl``). Both keep the clock sinks under the trunk wires, and a trunk net with a pin on a cell that did move loses its wire to the detailed router. The trunk wires are detached while antennas are repaired and checked, since with them in place the antenna repair takes the whole block for detail-routed (GRT-0121) and leaves a wire made from the global route on every net (runs/larger_core.rst, section "Causes of the repair path's faults").
-* A route that was not repaired stops after 8 detailed-routing iterations. A repaired route runs to the end, and then, when it is clean, gets antenna diodes with a ratio margin of 10% by the same procedure and one more route.
+* The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths runs only when the overflow is under 500 (``repair_overflow_limit`` in ``flow/groute_settings.tcl``), because each of its changes re-routes with the rip-up iterations. An incremental route after a repair that changed nothing had not ended after 22 minutes on an overflowing route.
+* Repair legalizes only new and resized cells, with the others locked, which keeps the clock sinks under the trunk wires. A trunk net with a pin on a cell that did move loses its wire to the detailed router.
+* Antennas are checked at global route but not repaired there. The repair's incremental route of the nets with new diodes moved about 2,500 nets from met3 and met4 down to met1 and raised the detailed router's first count by half (runs/larger_core.rst, section "Antenna repair at global route"). The trunk wires are detached for the check, since with them in place it takes the whole block for detail-routed (GRT-0121) and covers only the wired nets.
+* A route that was not repaired stops after 8 detailed-routing iterations. A repaired route runs to the end and then gets up to three antenna rounds: diodes with a ratio margin of 10% on the nets that break the rule, by ``repair_antennas_in_place`` in ``flow/antenna.tcl``, which locks every cell and turns back each cell that the repair flipped in place, and another detailed route. On an overflowing route the repair's incremental route searched the nets near every congested gcell for over an hour, so there the antennas stay open.
 
 Finishing and views
 ===================

@@ -31,20 +31,18 @@ puts "route: global route overflow $overflow"
 tee -variable route_messages [list detailed_route {*}$route_options]
 
 # ANTENNAS
-# Wires that the router made longer than their guides can break the ratio
-# again, so the repair is followed by another route, once. It runs only on
-# a clean route, since its incremental global route searches the nets near
-# every congested gcell and did not end in an hour on an overflowing one.
-set handle [open $out_dir/5_route.drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+# Each round adds diodes to the nets that still break the rule, and the
+# router then mends only what changed. Rounds run on a repaired route only,
+# because on an overflowing one the repair's incremental route searches the
+# nets near every congested gcell and did not end in an hour.
 set round 0
 set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
-if {$antenna_nets > 0 && $violations == 0} {
+while {$repaired && $antenna_nets > 0 && $round < 3} {
   repair_antennas_in_place 1 10
   tee -variable route_messages [list detailed_route {*}$route_options]
   incr round
   set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
+  puts "route: antenna round $round leaves $antenna_nets antenna nets"
 }
 
 # ROUTING RESULT

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir $::env(TOP) setup.tcl]
 source [file join $flow_dir stages.tcl]
-source [file join $flow_dir antenna.tcl]
 
 set ::clock_tree_built 1
 load_stage 4_1_groute
@@ -82,25 +81,19 @@ if {$overflow < $repair_overflow_limit} {
 }
 puts "groute: [wired_nets] nets with trunk wires after repair"
 
-# ANTENNAS
-# The ratio margin leaves room for the detailed router's longer wires, and
-# the SRAM inputs are protected through the gate area in their LEF copies.
-# Over the limit the repair is skipped and the check stands as an open
-# item, because its incremental route searches the nets near every
-# congested gcell and ran for over an hour without ending on this block.
-# The trunk wires are detached meanwhile. With them in place the repair
-# takes the block for detailed-routed (GRT-0121), leaves a wire made from
-# the global route on every net, and the detailed router then stops on
-# those with DRT-1231.
+# ANTENNA CHECK
+# Antennas are only reported here and repaired on the detailed wires by the
+# route stage. Repaired here, the incremental route of the nets with new
+# diodes moved about 2,500 nets from met3 and met4 down to met1 and raised
+# the detailed router's first count by half. The trunk wires are detached
+# for the check, since with them in place the check takes the block for
+# detail-routed and covers only the wired nets.
 set trunk_wires {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   $wire detach
   lappend trunk_wires $wire $net
-}
-if {$overflow < $repair_overflow_limit} {
-  repair_antennas_in_place 5 30
 }
 check_placement -verbose
 check_antennas -report_file $out_dir/4_groute.antenna.rpt
@@ -122,7 +115,7 @@ foreach {wire net} $trunk_wires {
   }
 }
 puts "groute: $released trunk wires left to the detailed router"
-puts "groute: [wired_nets] nets with trunk wires after the antenna repair"
+puts "groute: [wired_nets] nets with trunk wires after the check"
 
 # CHECKS AND SAVE
 set handle [open $out_dir/4_groute.repaired w]

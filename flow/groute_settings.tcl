@@ -21,8 +21,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set route_options [list -allow_congestion -congestion_iterations 100]
 
 # REPAIR LIMIT
-# Repair and antenna repair at global route, and a detailed route without an
-# iteration cap, need a route that nearly fits. At 65 overflow the repair
+# Repair at global route, a detailed route without an iteration cap and its
+# antenna rounds need a route that nearly fits. At 65 overflow the repair
 # took under three minutes on this block, while at 9,390 hold repair had not
 # placed its first buffers after 15 minutes.
 set repair_overflow_limit 500

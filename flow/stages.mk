@@ -6,7 +6,7 @@ RUN_STAGE = OUT_DIR=$(BLOCK) $(OPENROAD) -threads $(THREADS) -no_init -exit
 # CONTENT STAMPS
 $(STAMPS)/cts: $(BLOCK)/2_place.odb flow/cts.tcl flow/$(TOP)/clock.tcl flow/fanout.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
-$(STAMPS)/groute: $(BLOCK)/3_cts.odb flow/groute.tcl flow/groute_repair.tcl flow/antenna.tcl flow/groute_settings.tcl flow/layer_rc_groute.tcl $(STAGE_LIBRARY) $(SDC) FORCE
+$(STAMPS)/groute: $(BLOCK)/3_cts.odb flow/groute.tcl flow/groute_repair.tcl flow/groute_settings.tcl flow/layer_rc_groute.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/route: $(BLOCK)/4_groute.odb flow/droute.tcl flow/antenna.tcl $(STAGE_LIBRARY) FORCE
 	$(stamp)

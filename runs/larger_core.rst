@@ -169,6 +169,33 @@ Two points stay open:
 * The repaired block still starts the detailed route at twice the count of the unrepaired one. Taken a step at a time (8 to 10 threads, first iteration only), electrical repair alone (384 buffers, 108 cells resized) gave 66,580, and electrical repair followed by the antenna repair 97,649, so most of the rise comes with the antenna repair, which inserted 4,679 diodes and 656 jumpers there. The diodes themselves are not the cause: without its 4,656 diodes the fully repaired database still gave 100,842. That leaves the jumpers and the nets that the antenna repair routes again, which were not separated. An incremental route in a new session is not the cause either: with nothing changed it left 57,176, as before. In one trial, master swaps in place made that incremental route re-route all 59,015 nets, and the first iteration then gave 27,858, half the count of the stage's own global route. The same re-route of every net did not help the repaired database (102,325 against 102,381) or the frozen outline's global route of the fifth release build (133,748 against 134,046), so it is no remedy, and why it helped the unrepaired probe is not known.
 * The stage's insertion-delay figure after repair is an estimate that the repair's incremental route corrupts. The timer warns of ``EST-0026 Missing route to pin`` on 217 trunk nets, and the figure moved from 2.799-3.450 ns to 2.000-3.127 ns with no tree cell changed. Hold repair at global route works on those estimates. The insertion-delay figure of record stays that of ``scripts/insertion_delay.tcl`` on the extracted final block, which this probe has not reached.
 
+Antenna repair at global route
+==============================
+
+The repaired block's doubled first count was traced to the antenna repair at global route. From probe B's ``4_1_groute.odb``, the stage's electrical and timing repair ran as committed, and then ``repair_antennas_in_place 5 30`` with one option added in a scratch copy, followed by the first detailed-route iteration (4 threads):
+
+==========================================  ===========================  ====================
+Antenna repair                              inserted                     first iteration
+==========================================  ===========================  ====================
+none (electrical repair alone)              \-                           66,580
+``-jumper_only``                            nothing (1,162 violations)   68,804
+``-diode_only``                             5,632 diodes                 99,284
+both (the committed stage)                  4,679 diodes, 656 jumpers    97,649
+==========================================  ===========================  ====================
+
+The jumpers are not the cause, and the repair call itself, which changed nothing with ``-jumper_only``, is not either. The diodes' own cells were already ruled out. What is left is the global route of the nets that the repair routes again, and the route guides show it. Between the ``-jumper_only`` and ``-diode_only`` databases, 2,491 nets have different guides, 1,643 of them with a diode. For those nets the guides' area per layer moved down to met1, which is the block's most crowded layer, where the detailed router's shorts sit:
+
+=====  =========================  =========================
+Layer  guides before (um2)        guides after (um2)
+=====  =========================  =========================
+met1   3,241,663                  4,042,958
+met2   2,541,825                  2,525,758
+met3   2,941,131                  1,088,460
+met4   1,484,100                  531,613
+=====  =========================  =========================
+
+So the antenna repair's incremental route takes about 2,500 nets off met3 and met4, and the first iteration grows by half. The global route stage now repairs timing and slews only. Antennas are repaired after a clean detailed route, where each round adds diodes to the nets that still break the rule and the router mends only what changed. The route stage runs up to three such rounds.
+
 More iterations in the frozen outline
 =====================================
 

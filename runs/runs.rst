@@ -607,3 +607,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 104,055 router violations after the first iteration, 2,717 after the eighth, 1,125 after the twelfth
      - \-
      - larger_core.rst
+   * - probe B, antenna repair at global route with ``-diode_only`` and with ``-jumper_only``
+     - the stage of 5fabc41 in scratch copies, on probe B's ``4_1_groute.odb``
+     - detailed route, first iteration
+     - +0.190 (global route, repaired)
+     - 0.000 (global route)
+     - +0.050 (global route)
+     - 65
+     - 99,284 (5,632 diodes) and 68,804 (nothing inserted) after the first iteration
+     - \-
+     - larger_core.rst
