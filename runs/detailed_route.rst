@@ -272,6 +272,23 @@ first iteration at 100%             152,584       151,019       197,246
 
 Filling the gaps to 50% changes the route by 1%, which is within what a second seed moves. Even columns give each lane its own column, as intended, yet the global route's wire is 8% longer, its overflow is higher, and the first iteration ends 29% above the trial (197,246 against 152,584). Its clock tree also misses the 3.5 ns insertion limit at global route. Neither change was taken. The even-column run was first stopped at 40% of its first iteration and then run again on its saved global route for that iteration alone (4 threads). The placements' half-perimeter wire after the tree is about the same (4.02 m with the gaps at 50%, 3.98 m with even columns, counted by ``hpwl.tcl``, a probe outside the repository), and so is the lanes' own part of it (1.60 m and 1.64 m), so a lane over its own column is not shorter in wire than one spread over two columns, and the longer global route of even columns is detour around congestion, not longer nets.
 
+Sparser met4 straps
+===================
+
+The met4 straps of the grid stand every 13.8 um across the channels, one net after the other, and each strap drops a stack of via1, via2 and via3 onto every rail of its net. In the band of channel 1 alone that is 183 straps and 13,196 via shapes, whose met2 and met3 pads cut the signal tracks at every rail. A trial measured how much of the route they cost. A scratch script removed straps from the fifth release build's tree (``3_cts.odb`` of 85515cf), with their vias, keeping one pair in two (a vssd1 and a vccd1 strap 13.8 um apart, every 55.2 um) or one pair in four. The flow's global route stage of the current flow (5fabc41) and the first detailed-route iteration then ran on each (4 and 3 threads).
+
+==========================================  ===============  ===============  ===============
+Figure                                      every strap      one pair in 2    one pair in 4
+==========================================  ===============  ===============  ===============
+strap pieces and via shapes removed         \-               217 and 23,716   325 and 36,475
+met4 resource in the global route           220,805          233,571          240,642
+met1 to met3 resource in the global route   unchanged        unchanged        unchanged
+global route overflow                       20,861           20,400           19,119
+first iteration                             134,046          129,520          124,410
+==========================================  ===============  ===============  ===============
+
+The global router does not count the via pads against met1 to met3 at all, and the detailed router's first count falls by 3.4% and 7.2%. That is far from the three quarters that a core 4.8% larger each way gives (runs/larger_core.rst), so the grid is not what keeps the route from finishing, and it was left as it is. Removing straps also left rails unconnected in the narrowest gaps (``check_power_grid`` found 431 and 1,001 cells on floating rails, mostly between ``bank3_real`` and ``bank3_imag`` and between ``bank0`` and ``bank1``). A version of ``flow/autofocus/pdn.tcl`` with a pair every 55.2 um and an extra pair for each row piece that no pair crosses in full passed the floorplan stage's grid check with two extra pairs. It was not kept, and neither trial went past the first iteration. The static drop, 0.69% and 0.72% of the 3% limit on the fifth release build, leaves room to thin the grid later if a route that fits needs the few percent.
+
 Conclusion
 ==========
 

@@ -617,3 +617,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 99,284 (5,632 diodes) and 68,804 (nothing inserted) after the first iteration
      - \-
      - larger_core.rst
+   * - sparser met4 straps, one pair in two and one in four (trials, not taken)
+     - 5fabc41 on the fifth release build's ``3_cts.odb`` with straps removed by a scratch script
+     - detailed route, first iteration
+     - +0.123 and -0.335 (global route)
+     - 0.000 and -0.568 (global route)
+     - +0.018 and +0.017 (global route)
+     - 20,400 and 19,119
+     - 129,520 and 124,410 after the first iteration
+     - \-
+     - detailed_route.rst
