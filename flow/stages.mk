@@ -14,7 +14,7 @@ $(STAMPS)/final: $(BLOCK)/5_route.odb flow/finish.tcl flow/stream.py $(STAGE_LIB
 	$(stamp)
 $(STAMPS)/views: $(BLOCK)/6_final.gds flow/views.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
-$(STAMPS)/eco: $(BLOCK)/6_final.gds flow/$(TOP)/eco.tcl flow/stream.py $(STAGE_LIBRARY) $(SDC) FORCE
+$(STAMPS)/eco: $(BLOCK)/6_final.gds flow/$(TOP)/eco.tcl flow/antenna.tcl flow/stream.py $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 # CLOCK TREE

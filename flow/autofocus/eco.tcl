@@ -2,6 +2,7 @@ set block_dir [file dirname [info script]]
 source [file join $block_dir .. common.tcl]
 source [file join $block_dir setup.tcl]
 source [file join $flow_dir stages.tcl]
+source [file join $flow_dir antenna.tcl]
 
 # A timing ECO round on the finished block: the misses that extracted
 # parasitics show are repaired in place, and only the nets whose pins moved
@@ -97,7 +98,7 @@ if {![llength $counts]} { error "eco: no violation count in the router's output"
 set route_violations [lindex $counts end]
 puts "eco: $route_violations router violations after the round"
 if {$route_violations == 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  repair_antennas_in_place 1 10
   if {[check_antennas -report_file $out_dir/7_eco.antenna.rpt] > 0} {
     detailed_route {*}$eco_route_options
   }
