@@ -156,7 +156,7 @@ Repair and routing
 * The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths runs only when the overflow is under 500 (``repair_overflow_limit`` in ``flow/groute_settings.tcl``), because each of its changes re-routes with the rip-up iterations. An incremental route after a repair that changed nothing had not ended after 22 minutes on an overflowing route.
 * Repair legalizes only new and resized cells, with the others locked, which keeps the clock sinks under the trunk wires. A trunk net with a pin on a cell that did move loses its wire to the detailed router.
 * Antennas are checked at global route but not repaired there. The repair's incremental route of the nets with new diodes moved about 2,500 nets from met3 and met4 down to met1 and raised the detailed router's first count by half (runs/larger_core.rst, section "Antenna repair at global route"). The trunk wires are detached for the check, since with them in place it takes the whole block for detail-routed (GRT-0121) and covers only the wired nets.
-* A route that was not repaired stops after 8 detailed-routing iterations. A repaired route runs to the end and then gets up to three antenna rounds: diodes with a ratio margin of 10% on the nets that break the rule, by ``repair_antennas_in_place`` in ``flow/antenna.tcl``, which locks every cell and turns back each cell that the repair flipped in place, and another detailed route. On an overflowing route the repair's incremental route searched the nets near every congested gcell for over an hour, so there the antennas stay open.
+* A route that was not repaired stops after 8 detailed-routing iterations. A repaired route stops after 16 iterations, because on the larger probe the count stood near 150 from the sixteenth iteration to the 39th and more iterations took over an hour (runs/larger_core.rst), and then gets up to three antenna rounds: diodes with a ratio margin of 10% on the nets that break the rule, by ``repair_antennas_in_place`` in ``flow/antenna.tcl``, which locks every cell and turns back each cell that the repair flipped in place, and another detailed route. On an overflowing route the repair's incremental route searched the nets near every congested gcell for over an hour, so there the antennas stay open.
 
 Finishing and views
 ===================

@@ -14,7 +14,10 @@ set start [clock seconds]
 # macro cannot be finished there, and on the release run's overflow of 9,390
 # each iteration took 22 to 24 minutes on 8 threads while the violations
 # fell only from 199,941 to 159,254. What is left stands in the violation
-# count. A repaired route runs to the end.
+# count. A repaired route stops after iteration 15: on probe B's repaired
+# route the count stood at 148 after the sixteenth iteration and at 145
+# after the 39th, about 80 minutes later on 8 threads. What is left goes to
+# the ECO stage.
 set handle [open $out_dir/4_groute.overflow]
 set overflow [string trim [read $handle]]
 close $handle
@@ -24,7 +27,9 @@ set handle [open $out_dir/4_groute.repaired]
 set repaired [string trim [read $handle]]
 close $handle
 if {$repaired ni {0 1}} { error "route: no repair flag from the global route" }
-if {!$repaired} {
+if {$repaired} {
+  lappend route_options -droute_end_iter 15
+} else {
   lappend route_options -droute_end_iter 7
 }
 puts "route: global route overflow $overflow"

@@ -196,6 +196,15 @@ met4   1,484,100                  531,613
 
 So the antenna repair's incremental route takes about 2,500 nets off met3 and met4, and the first iteration grows by half. The global route stage now repairs timing and slews only. Antennas are repaired after a clean detailed route, where each round adds diodes to the nets that still break the rule and the router mends only what changed. The route stage runs up to three such rounds.
 
+With antennas left to the route stage, probe B's repaired block (setup +0.190 ns and hold +0.050 ns at global route, as before) started the detailed route at 66,365 and came down quickly, then stalled (8 threads, no iteration cap):
+
+.. code-block:: text
+
+   66365 36869 29458 9728 3373 1764 763 507 450 428 211 178 178 170 168 148
+   148 168 150 144 141 139 139 139 138 157 146 141 140 138 138 138 138 158 149 149 147 145 145
+
+From the sixteenth iteration to the 39th, about 80 minutes, the count stayed between 138 and 168, so a repaired route now stops after 16 iterations and leaves what is left to the ECO stage. That route was still running when this record was written, and its markers were not yet read.
+
 More iterations in the frozen outline
 =====================================
 
