@@ -203,7 +203,7 @@ With antennas left to the route stage, probe B's repaired block (setup +0.190 ns
    66365 36869 29458 9728 3373 1764 763 507 450 428 211 178 178 170 168 148
    148 168 150 144 141 139 139 139 138 157 146 141 140 138 138 138 138 158 149 149 147 145 145
 
-From the sixteenth iteration to the 39th, about 80 minutes, the count stayed between 138 and 168, so a repaired route now stops after 16 iterations and leaves what is left to the ECO stage. That route was still running when this record was written, and its markers were not yet read.
+From the sixteenth iteration to the 39th, about 80 minutes, the count stayed between 138 and 168, so a repaired route now stops after 16 iterations and leaves what is left to the ECO stage. That route was stopped during its 40th iteration, so its markers were never written.
 
 More iterations in the frozen outline
 =====================================

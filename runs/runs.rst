@@ -627,3 +627,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 129,520 and 124,410 after the first iteration
      - \-
      - detailed_route.rst
+   * - probe B, repair at global route without its antenna repair, route uncapped
+     - 5fabc41 with antennas left to the route stage (the change of d8dba23), on probe B's ``4_1_groute.odb``
+     - detailed route, stopped during its 40th iteration
+     - +0.190 (global route, repaired)
+     - 0.000 (global route)
+     - +0.050 (global route)
+     - 65
+     - 66,365 after the first iteration, 148 after the sixteenth, 145 after the 39th
+     - \-
+     - larger_core.rst
