@@ -637,3 +637,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 66,365 after the first iteration, 148 after the sixteenth, 145 after the 39th
      - \-
      - larger_core.rst
+   * - probe B, repaired route capped at 16 iterations, first antenna round
+     - the route stage of aa51c0c on probe B's repaired ``4_groute.odb``
+     - detailed route, 16 iterations; first antenna round still running
+     - +0.190 (global route, repaired)
+     - 0.000 (global route)
+     - +0.050 (global route)
+     - 65
+     - 148 after 16 iterations (131 ``NS Metal`` at the line buffers' met4 pins); 58,246 after the antenna round's first iteration
+     - \-
+     - larger_core.rst
