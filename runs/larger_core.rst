@@ -208,7 +208,7 @@ From the sixteenth iteration to the 39th, about 80 minutes, the count stayed bet
 The same stage with the 16-iteration cap (7 threads) repeated those counts exactly and ended at 148. Its markers show what stalls the router: 131 of the 148 are ``NS Metal`` on met4, and every one lies within 1 um of a met4 pin of the two turned line buffers (67 on ``line1``, 64 on ``line0``). The rest are 14 met1 and met2 shorts, 2 met1 spacing markers and one met1 short to a supply. The fifth release build has the same fault: 152 ``NS Metal`` markers, all at the line buffers' met4 pins (73 and 79). Turned by 90 degrees, the macro's met4 pins (0.38 by 1.06 um upright) lie across met4's routing direction.
 The router's options that allow vias inside pins (``-via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4``) changed nothing: from the same database, two iterations with and without them wrote identical marker reports, each with 138 such markers at the line buffers' pins (4 threads). No other remedy was tried.
 
-The capped route then took its first antenna round: ``check_antennas`` found 1,063 violations, the repair inserted 3,195 diodes and flipped no cell, and the round's detailed route started again from the guides, at 58,246 violations after its first iteration, then 22,959 and 20,245. Each antenna round therefore costs about a full route on this block. The round had not ended when this record was written, so the antenna count after it, the final stage and sign-off of the probe are not known.
+The capped route then took its first antenna round: ``check_antennas`` found 1,063 violations, the repair inserted 3,195 diodes and flipped no cell, and the round's detailed route started again from the guides, at 58,246 violations after its first iteration, then 22,959 and 20,245, and 1,622 after its tenth, where the first route had stood at 428. Each antenna round therefore costs about a full route on this block. The round had not ended when this record was written, so the antenna count after it, the final stage and sign-off of the probe are not known.
 
 More iterations in the frozen outline
 =====================================
