@@ -44,9 +44,9 @@ Stages
      - ``4_1_groute.odb``, ``4_groute.odb``
      - global route, clock trunk first; then, in a new session, repair on routed lengths when the overflow is under 500, and the stage's reports
    * - ``route``
-     - ``flow/droute.tcl``
+     - ``flow/droute.tcl``, ``flow/pin_joints.tcl``
      - ``5_route.odb``
-     - detailed route; up to three antenna rounds on a repaired route
+     - detailed route; up to three antenna rounds on a repaired route; patches at macro pin joints
    * - ``final``
      - ``flow/finish.tcl``, ``flow/stream.py``
      - ``6_final.odb``, ``6_final.gds``
@@ -157,6 +157,7 @@ Repair and routing
 * Repair legalizes only new and resized cells, with the others locked, which keeps the clock sinks under the trunk wires. A trunk net with a pin on a cell that did move loses its wire to the detailed router.
 * Antennas are checked at global route but not repaired there. The repair's incremental route of the nets with new diodes moved about 2,500 nets from met3 and met4 down to met1 and raised the detailed router's first count by half (runs/larger_core.rst, section "Antenna repair at global route"). The trunk wires are detached for the check, since with them in place it takes the whole block for detail-routed (GRT-0121) and covers only the wired nets.
 * A route that was not repaired stops after 8 detailed-routing iterations. A repaired route stops after 16 iterations, because on the larger probe the count stood near 150 from the sixteenth iteration to the 39th and more iterations took over an hour (runs/larger_core.rst), and then gets up to three antenna rounds: diodes with a ratio margin of 10% on the nets that break the rule, by ``repair_antennas_in_place`` in ``flow/antenna.tcl``, which locks every cell and turns back each cell that the repair flipped in place, and another detailed route. On an overflowing route the repair's incremental route searched the nets near every congested gcell for over an hour, so there the antennas stay open.
+* The turned line buffers' met4 pins lie across met4's direction, and their met3 pins across met3's. The router reaches such a pin with a wire along the macro's edge, which overlaps the pin by less than the layer's width (``NS Metal``), cannot mend it in later iterations, and leaves an ``m4.1`` width fault in the GDS. After the last detailed route ``patch_pin_joints`` in ``flow/pin_joints.tcl`` reads the router's report and adds a patch as wide as the wire and as long as the pin at each such joint, and the router's checker then runs again over the patched area (``5_route.joints.rpt``). Placing the macros on other track offsets and blocking met4 along their edges did not remove the markers (runs/detailed_route.rst, section "Pin joints at the turned line buffers"). The ECO stage patches its own route the same way.
 
 Finishing and views
 ===================

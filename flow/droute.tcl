@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir $::env(TOP) setup.tcl]
 source [file join $flow_dir stages.tcl]
 source [file join $flow_dir antenna.tcl]
+source [file join $flow_dir pin_joints.tcl]
 
 set ::clock_tree_built 1
 load_stage 4_groute
@@ -57,8 +58,17 @@ set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_mess
 if {![llength $counts]} { error "route: no violation count in the router's output" }
 set violations [lindex $counts end]
 
+# PIN JOINTS
+# The patched area is checked again, because the patches are drawn after the
+# router's last check.
+lassign [patch_pin_joints $out_dir/5_route.drc.rpt] joints joint_area
+if {$joints > 0} {
+  drt::check_drc -box $joint_area -output_file $out_dir/5_route.joints.rpt
+  puts "route: markers around the patched joints: [marker_counts $out_dir/5_route.joints.rpt]"
+}
+
 set unrouted [unrouted_nets]
-puts "route: $violations router violations, $antenna_nets antenna nets, $unrouted unrouted nets after $round antenna rounds"
+puts "route: $violations router violations, $joints of them pin joints patched afterwards, $antenna_nets antenna nets, $unrouted unrouted nets after $round antenna rounds"
 puts [format "route: %d s" [expr {[clock seconds] - $start}]]
 
 global_connect

@@ -289,6 +289,55 @@ first iteration                             134,046          129,520          12
 
 The global router does not count the via pads against met1 to met3 at all, and the detailed router's first count falls by 3.4% and 7.2%. That is far from the three quarters that a core 4.8% larger each way gives (runs/larger_core.rst), so the grid is not what keeps the route from finishing, and it was left as it is. Removing straps also left rails unconnected in the narrowest gaps (``check_power_grid`` found 431 and 1,001 cells on floating rails, mostly between ``bank3_real`` and ``bank3_imag`` and between ``bank0`` and ``bank1``). A version of ``flow/autofocus/pdn.tcl`` with a pair every 55.2 um and an extra pair for each row piece that no pair crosses in full passed the floorplan stage's grid check with two extra pairs. It was not kept, and neither trial went past the first iteration. The static drop, 0.69% and 0.72% of the 3% limit on the fifth release build, leaves room to thin the grid later if a route that fits needs the few percent.
 
+Pin joints at the turned line buffers
+=====================================
+
+Every route of the block ends with ``NS Metal`` markers on met4 at the four vertical edges of the turned line buffers, and no iteration removes them. The fifth release build's router report (85515cf) has 153 of them, 152 on met4 and one on met3, and its sign-off DRC has 272 ``m4.1`` (met4 width) faults, every one within 0.5 um of the same four edges (x = 127.9, 525.2, 642.6 and 1039.9 um):
+
+======================  ==========  ==================  ===================
+Edge                    x (um)      router ``NS Metal``  sign-off ``m4.1``
+======================  ==========  ==================  ===================
+``line0`` west (write)  127.88      46                  82
+``line0`` east (read)   525.38      38                  64
+``line1`` west (read)   642.62      36                  66
+``line1`` east (write)  1040.12     32                  60
+======================  ==========  ==================  ===================
+
+The cause is the pin's shape. A signal pin of the 1 KB macro is a met4 rectangle 0.38 um wide and 1.06 um deep at the macro's edge. Turned by 90 degrees it lies across met4's direction, so a met4 wire can only meet it from along the edge. On ``line1``'s west edge a met4 track runs exactly on the edge (x = 642.62 um), and the router's wire on it, 0.3 um wide, overlaps the pin by 0.15 x 0.19 um, less than the layer's width in both directions::
+
+    violation type: NS Metal
+        srcs: net:u_line_buffer.u_line1.macro_dout\[1\]
+        bbox = (642.6200, 1352.1800) - (642.7700, 1352.3700) on Layer met4
+
+A wire fully inside the pin would need a track between 0.15 and 0.17 um inside the edge, because the macro's met4 obstruction starts 0.62 um inside and, being wider than 3 um, needs 0.4 um of spacing. A via3 in the pin misses by 5 nm, because the macro blocks met3 in a strip 0.62 to 0.76 um inside the edge. The macro is 397.5 um wide, which is not a whole number of met4 pitches, so no offset serves both of its edges.
+
+Three ways were tried on a scratch design with one turned 1 KB SRAM (R90) and 87 flops on its pins, 8 iterations on 4 threads:
+
+=====================================================  =========================================================
+Trial                                                  Markers after 8 iterations
+=====================================================  =========================================================
+west edge on a met4 track (as in the block)            61 (59 ``NS Metal``)
+a met4 track 0.16 um inside the west edge              138 (120 spacing to the macro's obstruction, 18 shorts)
+a met4 track 0.49 um inside the west edge              72 (71 ``NS Metal``, now at an off-track wire)
+met4 blockages 0.6 um either side of both edges,       94, 122 and 226 for the three offsets above
+open only at the pins
+met4 stubs as special wires on the pins' nets          the router left those nets unrouted (13 of 120 routed)
+=====================================================  =========================================================
+
+None of them can be taken. The route stage now patches the joints after the router instead (``patch_pin_joints`` in ``flow/pin_joints.tcl``): for each ``NS Metal`` marker inside a macro pin that lies across its layer, it adds a rectangle as wide as the wire and as long as the pin to the net's wire, so the overlap becomes the full wire width. On the scratch design the router's 61 markers became one short after the patches (the router's checker over the whole die). On the fifth release build's ``5_route.odb`` all 153 markers were patched, and the router's checker over the box that holds them gave:
+
+=======================  ==========  ==============
+Markers in the box       before      after patches
+=======================  ==========  ==============
+``NS Metal``             153         0
+met4 shorts              120         113
+met4 spacing             105         88
+met3 spacing             248         247
+all                      4,744       4,566
+=======================  ==========  ==============
+
+No marker type grew. The patched database was not taken through the final stage, so the ``m4.1`` faults of a patched GDS were not counted, and on the block's congested route the patches are a small part of what is open. The ECO stage patches its own route the same way.
+
 Conclusion
 ==========
 

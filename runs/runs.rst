@@ -647,3 +647,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 148 after 16 iterations (131 ``NS Metal`` at the line buffers' met4 pins); 58,246 after the antenna round's first iteration
      - \-
      - larger_core.rst
+   * - pin joints patched after the route (scratch design, and the fifth release build's route)
+     - ``patch_pin_joints`` of ``flow/pin_joints.tcl`` on a scratch design with one turned 1 KB SRAM, and on ``5_route.odb`` of 85515cf
+     - detailed route, patched
+     - \-
+     - \-
+     - \-
+     - 20,861 (global route, release build)
+     - scratch design 61 before, 1 after; release build 153 ``NS Metal`` patched, 4,744 markers before and 4,566 after in their box
+     - \-
+     - detailed_route.rst

@@ -3,6 +3,7 @@ source [file join $block_dir .. common.tcl]
 source [file join $block_dir setup.tcl]
 source [file join $flow_dir stages.tcl]
 source [file join $flow_dir antenna.tcl]
+source [file join $flow_dir pin_joints.tcl]
 
 # A timing ECO round on the finished block: the misses that extracted
 # parasitics show are repaired in place, and only the nets whose pins moved
@@ -96,11 +97,13 @@ tee -variable route_messages [list detailed_route {*}$eco_route_options]
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_messages]
 if {![llength $counts]} { error "eco: no violation count in the router's output" }
 set route_violations [lindex $counts end]
-puts "eco: $route_violations router violations after the round"
-if {$route_violations == 0} {
+set joints [lindex [patch_pin_joints $out_dir/7_eco.drc.rpt] 0]
+puts "eco: $route_violations router violations after the round, $joints of them pin joints patched afterwards"
+if {$route_violations == $joints} {
   repair_antennas_in_place 1 10
   if {[check_antennas -report_file $out_dir/7_eco.antenna.rpt] > 0} {
     detailed_route {*}$eco_route_options
+    patch_pin_joints $out_dir/7_eco.drc.rpt
   }
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

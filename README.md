@@ -8,7 +8,7 @@ The picture is the legalized placement of the fourth release build, commit 756f5
 
 **Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). Two RTL changes followed freeze: the CORDIC runs one iteration a cycle, for routing (60,376 to 53,353 cells), and the phase output registers the end of a tile's last word before it reaches `ingest`, for timing. Both keep the phase words and the testbench figures (doc/plan.rst, RTL freeze).
 
-The latest complete sign-off is the fifth release build (runs/release5.rst): commit 85515cf, whose only change against the fourth release build is that the global route reserves 30% of met1 and met2, routed and taken through the final stage, the views, `signoff run` and the own checks. `signoff run` ends SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack and electrical are open, all on the pending list. Its figures are in `runs/signoff.csv`. Since then only the flow's repair path at global route, the route stage's handling of a repaired route (its iteration cap and antenna rounds) and the ECO stage's antenna call have changed (commits d51e872 to aa51c0c). The frozen outline takes none of the first two, because its global route overflows, and the ECO stage was not run again. On that build's global route the changed stage writes the same DEF and route guides, and only its antenna report grew, from the trunk nets to every net (947). The release build was not run again. Hold is met in every mode and corner, and setup misses by 0.244 ns on four endpoints. Of the own checks, insertion delay (3.254 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance 12.9% to 37.7% off, slack 3.936 ns apart) and the margin rule (5 endpoints) fail.
+The latest complete sign-off is the fifth release build (runs/release5.rst): commit 85515cf, whose only change against the fourth release build is that the global route reserves 30% of met1 and met2, routed and taken through the final stage, the views, `signoff run` and the own checks. `signoff run` ends SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack and electrical are open, all on the pending list. Its figures are in `runs/signoff.csv`. Since then only the flow's repair path at global route, the route stage's handling of a repaired route (its iteration cap and antenna rounds), the ECO stage's antenna call and the patches at the turned line buffers' pin joints after the route have changed (commits d51e872 to aa51c0c, and the pin joints since). The frozen outline takes none of the first two, because its global route overflows, and the ECO stage was not run again. On that build's global route the changed stage writes the same DEF and route guides, and only its antenna report grew, from the trunk nets to every net (947). The release build was not run again. Hold is met in every mode and corner, and setup misses by 0.244 ns on four endpoints. Of the own checks, insertion delay (3.254 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance 12.9% to 37.7% off, slack 3.936 ns apart) and the margin rule (5 endpoints) fail.
 
 The route is what keeps the block from sign-off. The full routes of the current floorplan end the flow's eight detailed-route iterations at 34,420 to 58,527 violations, mostly met1 and met2 shorts. On the third release build the routed wire fills 51% of the channels' tracks and 59% of met2 (runs/detailed_route.rst, section "Tracks against wire"). Reserving met1 and met2 in the global route gave the fewest violations and cut the timing misses from -3.993 to -0.244 ns, but its global route overflows by 20,861, and the router puts that overflow over the SRAMs, so the GDS carries more DRC markers and SRAM-edge faults than before (runs/release5.rst). Each lane is about 113,000 um2 after the tree, twice the plan's estimate, against about 95,000 um2 of channel 1 beside its bank column. A placement trial that gave each lane its own column routed worse (runs/detailed_route.rst, section "Gap fill and even columns"). Two probes then placed and routed the same netlist with the same scripts in larger cores (runs/larger_core.rst): 4.8% larger each way, at 33% utilization as the specification defines it, the flow's eight iterations end at 808 violations, and 9.5% larger, at 26%, at 328, against 34,420 in the frozen outline. So the outline, fixed at 45%, is what the route misses. In it the lanes would have to lose roughly a third of their area, on the estimate that placeable area per cell is what counts, and the lane changes measured so far would take off about a tenth (runs/synthesis.rst, section "Area of one lane"). The choice between a larger outline and a smaller lane architecture is a change to the specification or to the plan, and neither has been made. Repair on routed lengths and antenna repair are skipped because the global route overflows, and the ECO stage cannot mend such a route (runs/eco.rst).
 
@@ -73,7 +73,7 @@ Model and cases:
 ## Open items
 
 - Routing: the full routes of the current floorplan end the flow's eight detailed-route iterations with 34,420 to 58,527 violations. The routed wire fills about half of the channels' tracks, and the markers follow the logic at every cell density, so the channels hold more wire than the router can finish (runs/detailed_route.rst). After the tree the lanes are about 113,000 um2 each, where the plan counted about half of 38,000 cells for all four, and lanes 0 to 2 spill out of channel 1 into the gaps, channel 2 and the east strip. A trial with even bank columns put each lane over its own banks and routed 29% worse in the first iteration, with the same half-perimeter wire. In cores 4.8% and 9.5% larger each way the same flow routes to 808 and 328 violations (runs/larger_core.rst), so the route needs either a larger outline than the specification's 45% or lanes about a third smaller, which the RTL changes measured so far do not come near. Both are changes to the specification or the plan and wait for that decision. The router restarted on the fifth release build's route removed 4 to 6% an iteration and stopped with DRT-1231 in its seventh. The flow caps the detailed route at eight iterations while the global route overflows, and repair and antenna repair are skipped there, so the routed block carries the shorts and the unrepaired slews into sign-off. Thinning the grid's met4 straps, whose via stacks cut the channels' met2 and met3 tracks at every rail, took the first iteration down by only 3.4% (half the straps) and 7.2% (a quarter), so the grid was left as it is (runs/detailed_route.rst, section "Sparser met4 straps").
-- Repair at global route: the flow repairs timing and slews at global route only when the overflow is under 500, which no run of the frozen outline has reached. Tried on the larger probe, that path first stopped the detailed router with DRT-1231. Three causes were found and fixed in the flow (runs/larger_core.rst, section "Causes of the repair path's faults"). The repaired block then started the detailed route at about twice the count of the unrepaired one, and the cause was the antenna repair at global route: its incremental route of the nets with new diodes moved about 2,500 nets from met3 and met4 down to met1 (first iteration 99,284 with diodes only, 68,804 with nothing inserted). Antennas are now only checked at global route and repaired after the detailed route, in up to three rounds, on a repaired route (runs/larger_core.rst, section "Antenna repair at global route"). Without it the repaired probe routes from 66,365 to 148 violations in 16 iterations and then stalls (145 after 39), so a repaired route now stops after 16 iterations. 131 of the 148 markers are `NS Metal` at the met4 pins of the two turned line buffers, and the fifth release build has 152 of them at the same pins, which no setting of the flow has cleared yet. The first antenna round on that probe inserted 3,195 diodes, and its detailed route started again at 58,246 violations and stood at 1,622 after ten iterations, so each round costs at least a full route; its end was not reached before this was written. The stage's insertion-delay estimate after repair is unreliable (`EST-0026` on 217 trunk nets).
+- Repair at global route: the flow repairs timing and slews at global route only when the overflow is under 500, which no run of the frozen outline has reached. Tried on the larger probe, that path first stopped the detailed router with DRT-1231. Three causes were found and fixed in the flow (runs/larger_core.rst, section "Causes of the repair path's faults"). The repaired block then started the detailed route at about twice the count of the unrepaired one, and the cause was the antenna repair at global route: its incremental route of the nets with new diodes moved about 2,500 nets from met3 and met4 down to met1 (first iteration 99,284 with diodes only, 68,804 with nothing inserted). Antennas are now only checked at global route and repaired after the detailed route, in up to three rounds, on a repaired route (runs/larger_core.rst, section "Antenna repair at global route"). Without it the repaired probe routes from 66,365 to 148 violations in 16 iterations and then stalls (145 after 39), so a repaired route now stops after 16 iterations. 131 of the 148 markers are `NS Metal` at the met4 pins of the two turned line buffers, and the fifth release build has 152 of them at the same pins, with 272 `m4.1` width faults in its GDS at the same four edges. The route stage now patches these joints after the router (`flow/pin_joints.tcl`), which cleared all 153 on the fifth release build's route with no marker type growing in their box (runs/detailed_route.rst, section "Pin joints at the turned line buffers"); a patched route has not been taken to GDS yet. The first antenna round on that probe inserted 3,195 diodes, and its detailed route started again at 58,246 violations and stood at 1,622 after ten iterations, so each round costs at least a full route; its end was not reached before this was written. The stage's insertion-delay estimate after repair is unreliable (`EST-0026` on 217 trunk nets).
 - Global-route settings: since commit 85515cf the global route reserves 30% of met1 and met2 and 5% of met3. Of five settings probed on one tree, it gave the fewest violations after the first iteration (134,046 against 179,312 for the old 0.10/0.05), and its full route 34,420 against 58,527. Its global route overflows by 20,861, which the router lays over the SRAMs, so the GDS has more DRC markers and SRAM-edge faults than with the old setting (runs/release5.rst). The setting is kept for the router's count and the timing, and should be judged again once the lanes fit.
 - Timing: the remaining misses of the fifth release build are on nets with wire repeaters along detours (setup -0.244 ns, recovery -0.540 ns in func and -0.993 ns in shift and capture). One ECO round on the third release build took setup from -2.885 to -1.948 ns, but its re-routed reset net was detoured in turn, and on the fourth release build a re-routed net came back at 0.61 pF on an `a22oi_1` and setup fell to -21.654 ns. The ECO stage cannot close a route that is not clean (runs/eco.rst), and sign-off reads `6_final.odb`, not the ECO's output.
 - Requirement 4: the global-route table of ed63b5e held capacitance within 4.4% of extraction on the fourth release build's route, but with 30% of met1 and met2 reserved the overflowing global route's wire is 7.2 m against 5.2 m routed, and capacitance reads 12.9% to 37.7% high. Slack differs by up to 3.9 ns where the router detoured nets. It can be judged only on a clean route.
