@@ -150,7 +150,7 @@ Repair and routing
 * ``scan_en`` and ``test_mode`` are constants in ``func``, the mode that the flow repairs in, so every electrical repair (``repair_electrical`` in ``flow/common.tcl``) runs a second pass with both free. Without it the first buffers of the ``scan_en`` tree had 13 ns of input slew at sign-off.
 * Setup repair uses the ``place`` list and the stage's margin, and hold repair the ``hold`` list with a margin of 50 ps at the fast corner. Every repair sees both corners.
 * Setup repair at placement sizes cells, swaps pins and clones gates, but does not rebuffer. Rebuffering strung about 40 ``buf_1`` cells along one carry path at a single spot, and legalization spread them into a path 7 ns longer than the one that it had repaired.
-* ``conb_1`` gets one site of padding on each side before each legalization, because it breaks npc.2 beside some cells.
+* ``conb_1`` and ``and2_0`` get one site of padding on each side before each legalization (``pad_npc_cells``), because they break npc.2 beside some cells. All five npc.2 markers of the fifth release build's and probe B's GDS sit at an ``and2_0`` edge, beside ``buf_1``, ``a311oi_1`` and ``a222oi_1``.
 * The nets typed ``CLOCK`` are routed first and alone, globally and in detail, while every other net's pins are taken off their nets. The global route of the signals then leaves their wires as they are. Routed together with the signals, the trunk detoured round the congested gap above the ``clk`` pin. The tree stage types every ``clk`` net that drives a clock buffer or gate, from the trunk down to the nets above the leaves, and leaves the leaf nets to the signal route.
 * Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 30% on met1 and met2 and 5% on met3, and 100 extra iterations. Of five settings probed on one tree this one left the detailed router the fewest violations, although its global route overflows more, and it sends nets over the macros where the route overflows (runs/detailed_route.rst, section "Adjustment probes"). The reductions are set in the global-route stage, because the placer reads them too and would inflate the cells.
 * The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths runs only when the overflow is under 500 (``repair_overflow_limit`` in ``flow/groute_settings.tcl``), because each of its changes re-routes with the rip-up iterations. An incremental route after a repair that changed nothing had not ended after 22 minutes on an overflowing route.

@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_npc_cells
 
 # GLOBAL ROUTE
 # The route is kept even where it overflows, so that the later stages and
