@@ -208,7 +208,43 @@ From the sixteenth iteration to the 39th, about 80 minutes, the count stayed bet
 The same stage with the 16-iteration cap (7 threads) repeated those counts exactly and ended at 148. Its markers show what stalls the router: 131 of the 148 are ``NS Metal`` on met4, and every one lies within 1 um of a met4 pin of the two turned line buffers (67 on ``line1``, 64 on ``line0``). The rest are 14 met1 and met2 shorts, 2 met1 spacing markers and one met1 short to a supply. The fifth release build has the same fault: 152 ``NS Metal`` markers, all at the line buffers' met4 pins (73 and 79). Turned by 90 degrees, the macro's met4 pins (0.38 by 1.06 um upright) lie across met4's routing direction.
 The router's options that allow vias inside pins (``-via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4``) changed nothing: from the same database, two iterations with and without them wrote identical marker reports, each with 138 such markers at the line buffers' pins (4 threads). No other remedy was tried.
 
-The capped route then took its first antenna round: ``check_antennas`` found 1,063 violations, the repair inserted 3,195 diodes and flipped no cell, and the round's detailed route started again from the guides, at 58,246 violations after its first iteration, then 22,959 and 20,245, and 1,622 after its tenth, where the first route had stood at 428. Each antenna round therefore costs about a full route on this block. The round had not ended when this record was written, so the antenna count after it, the final stage and sign-off of the probe are not known.
+The capped route then took its first antenna round: ``check_antennas`` found 1,063 violations, the repair inserted 3,195 diodes and flipped no cell, and the round's detailed route started at 58,246 violations after its first iteration, then 22,959 and 20,245, and 1,622 after its tenth, where the first route had stood at 428. That run ended with the session before the round finished.
+
+Probe B through the final stage
+===============================
+
+The capped route was run again on probe B's repaired ``4_groute.odb`` without the antenna rounds (8 threads, a scratch script with the stage's router options), and its result was saved. It repeated the earlier counts exactly, from 66,365 to 148 in 16 iterations, in 5,779 s. The route stage's pin-joint patches (``flow/pin_joints.tcl``, runs/detailed_route.rst, section "Pin joints at the turned line buffers") then closed all 131 ``NS Metal`` joints at the turned line buffers. The router's checker over the box that holds them found 8 li1 spacing markers inside ``scan_en`` buffers, which sign-off's routing check does not count. The final stage of commit 21a839f, ``scripts/rc_correlation.tcl``, ``scripts/margin_check.tcl`` and ``signoff run --only placement,macros,grid,routing,antenna,drc,lvs`` followed, from a worktree of 21a839f with probe B's core size:
+
+=======================  ===========================================================================
+Check                    Probe B, patched route
+=======================  ===========================================================================
+placement, macros, grid  pass
+routing                  open: 17 router markers, 10 met1 shorts, 5 met2 shorts and 2 met1 spacing,
+                         16 of them within 8 x 4 um at lane 2's capture flops (x = 1669 to 1677 um,
+                         y = 706 to 710 um) and one met1 short to ``vssd1`` at (2380.27, 549.44);
+                         no opens
+drc                      open: 3 markers, one m1.2 at the same spot (1673.13, 706.98) and two npc.2
+                         at ``and2_0`` edges; no m4.1
+lvs                      open: 10 of 11 items pass, 6 shorts, all at the router's markers
+antenna                  open: 884 nets (the rounds were left out)
+final stage timing       setup -0.623 ns, TNS -1.357 ns at ss; hold +0.034 ns; ``clk`` insertion
+                         2.694 to 3.144 ns
+requirement 4            capacitance met1 +3.4%, met2 -0.2%, met3 +10.2%, met4 +27.0%; slack up to
+                         2.125 ns apart (fail)
+requirement 5            3 endpoints fail (fail)
+=======================  ===========================================================================
+
+So on a route that the router can finish, the flow's GDS, fill and streaming hold: the kit's DRC deck finds three markers, and LVS finds nothing beyond the router's own shorts. The pin-joint patches leave no m4.1 fault (272 on the fifth release build). The npc.2 markers, like the three of the fifth release build, all sit at an ``and2_0`` edge (beside ``buf_1``, ``a311oi_1`` and ``a222oi_1``), so ``and2_0`` now gets the padding that ``conb_1`` has. Requirement 4 fails on met3 and met4 even on this route: the global route's met4 wire is 17% longer than the routed wire (453 mm against 388 mm). The margin rule fails on two of lane 1's result registers, which had 3.068 and 3.051 ns of slack after the tree and -0.623 and -0.359 ns extracted, and on lane 2's ``write_real_data[30]`` (0.569 to -0.375 ns). The layer RC table was not changed, because it is calibrated on the frozen outline's route, which does not finish.
+
+An antenna round removes the wires of the nets that it repairs and no others: on the saved route 59,531 signal nets had wires before ``repair_antennas_in_place`` and 58,468 after, so the router's first count of 58,246 comes from 1,063 nets routed again among the rest. On the scratch design of the pin-joint trials, a wire put back on a net after a diode was added kept the router from touching the net, and the diode stayed unconnected, so keeping the old wires is no way round the cost.
+
+The ECO stage (``flow/autofocus/eco.tcl`` of 21a839f) was then run on the probe's final database (6 threads). It changed 80 instances and released 251 nets, and its detailed route stopped in its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_config_ring.status_ring\[5\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The pin (``sdfrtp_1``, x = 2652.825 to 2656.555 um) crosses the gcell line at x = 2656.5 um by 0.055 um, while its preferred access point lies west of it (x = 2656.27 um). The router raises this error when a worker's box holds a pin but none of its access points, which fits a worker that starts at that line, but that was not confirmed. On the scratch design a route in a new session after an incremental global route, with three nets' wires removed as the ECO stage does, ran without the error on the patched and the unpatched database, while a route restarted from the stored guides alone stopped with DRT-1231 at a turned macro pin. So the ECO stage does not yet run on this block.
 
 More iterations in the frozen outline
 =====================================

@@ -657,3 +657,23 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - scratch design 61 before, 1 after; release build 153 ``NS Metal`` patched, 4,744 markers before and 4,566 after in their box
      - \-
      - detailed_route.rst
+   * - probe B, capped route with pin-joint patches, final stage and part of sign-off
+     - 21a839f with probe B's core, on probe B's repaired ``4_groute.odb`` (route by a scratch script with the stage's options, no antenna rounds)
+     - final stage; ``signoff run --only placement,macros,grid,routing,antenna,drc,lvs``
+     - -0.623 (extracted, ss)
+     - -1.357
+     - +0.034
+     - 65 (global route)
+     - 148 router violations, 131 patched; sign-off: 17 router markers, 3 DRC markers (m1.2, 2 npc.2), 6 LVS shorts, 884 antenna nets
+     - 660,820
+     - larger_core.rst
+   * - ECO stage on probe B's final database
+     - 21a839f with probe B's core
+     - ECO detailed route, stopped in its first iteration (DRT-1231 at a ``config_ring`` RESET_B pin)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - larger_core.rst
