@@ -40,9 +40,9 @@ tee -variable route_messages [list detailed_route {*}$route_options]
 # Each round adds diodes to the nets that still break the rule, which drops
 # those nets' wires, and the router routes them again among the others. On
 # probe B the first round's 1,063 nets restarted the router at 58,246
-# violations. Rounds run on a repaired route only,
-# because on an overflowing one the repair's incremental route searches the
-# nets near every congested gcell and did not end in an hour.
+# violations. Rounds run on a repaired route only, because on an overflowing
+# one the repair's incremental route searches the nets near every congested
+# gcell and did not end in an hour.
 pad_npc_cells
 set round 0
 set antenna_nets [check_antennas -report_file $out_dir/5_route.antenna.rpt]
