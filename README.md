@@ -8,9 +8,9 @@ The picture is the legalized placement of the fourth release build, commit 756f5
 
 **Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). Two RTL changes followed freeze: the CORDIC runs one iteration a cycle, for routing (60,376 to 53,353 cells), and the phase output registers the end of a tile's last word before it reaches `ingest`, for timing. Both keep the phase words and the testbench figures (doc/plan.rst, RTL freeze).
 
-The latest complete sign-off is the fifth release build (runs/release5.rst): commit 85515cf, whose only change against the fourth release build is that the global route reserves 30% of met1 and met2, routed and taken through the final stage, the views, `signoff run` and the own checks. `signoff run` ends SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack and electrical are open, all on the pending list. Its figures are in `runs/signoff.csv`. Since then only the flow's repair path at global route, the route stage's handling of a repaired route (its iteration cap and antenna rounds), the ECO stage's antenna call and the patches at the turned line buffers' pin joints after the route have changed (commits d51e872 to aa51c0c, and the pin joints since). The frozen outline takes none of the first two, because its global route overflows, and the ECO stage was not run again. On that build's global route the changed stage writes the same DEF and route guides, and only its antenna report grew, from the trunk nets to every net (947). The release build was not run again. Hold is met in every mode and corner, and setup misses by 0.244 ns on four endpoints. Of the own checks, insertion delay (3.254 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance 12.9% to 37.7% off, slack 3.936 ns apart) and the margin rule (5 endpoints) fail.
+The latest complete sign-off is the fifth release build (runs/release5.rst): commit 85515cf, whose only change against the fourth release build is that the global route reserves 30% of met1 and met2, routed and taken through the final stage, the views, `signoff run` and the own checks. `signoff run` ends SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack and electrical are open, all on the pending list. Its figures are in `runs/signoff.csv`. Since then only the flow's repair path at global route, the route stage's handling of a repaired route (its iteration cap and antenna rounds), the ECO stage's antenna call, the patches at the turned line buffers' pin joints after the route (21a839f) and the npc.2 padding of `and2_0` in every legalizing stage (f765bea) have changed (commits d51e872 to f765bea); the last one also changes the placement. The frozen outline takes none of the first two, because its global route overflows, and the ECO stage was not run again. On that build's global route the changed stage writes the same DEF and route guides, and only its antenna report grew, from the trunk nets to every net (947). The release build was not run again. Hold is met in every mode and corner, and setup misses by 0.244 ns on four endpoints. Of the own checks, insertion delay (3.254 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance 12.9% to 37.7% off, slack 3.936 ns apart) and the margin rule (5 endpoints) fail.
 
-The route is what keeps the block from sign-off. The full routes of the current floorplan end the flow's eight detailed-route iterations at 34,420 to 58,527 violations, mostly met1 and met2 shorts. On the third release build the routed wire fills 51% of the channels' tracks and 59% of met2 (runs/detailed_route.rst, section "Tracks against wire"). Reserving met1 and met2 in the global route gave the fewest violations and cut the timing misses from -3.993 to -0.244 ns, but its global route overflows by 20,861, and the router puts that overflow over the SRAMs, so the GDS carries more DRC markers and SRAM-edge faults than before (runs/release5.rst). Each lane is about 113,000 um2 after the tree, twice the plan's estimate, against about 95,000 um2 of channel 1 beside its bank column. A placement trial that gave each lane its own column routed worse (runs/detailed_route.rst, section "Gap fill and even columns"). Two probes then placed and routed the same netlist with the same scripts in larger cores (runs/larger_core.rst): 4.8% larger each way, at 33% utilization as the specification defines it, the flow's eight iterations end at 808 violations, and 9.5% larger, at 26%, at 328, against 34,420 in the frozen outline. So the outline, fixed at 45%, is what the route misses. In it the lanes would have to lose roughly a third of their area, on the estimate that placeable area per cell is what counts, and the lane changes measured so far would take off about a tenth (runs/synthesis.rst, section "Area of one lane"). The choice between a larger outline and a smaller lane architecture is a change to the specification or to the plan, and neither has been made. Repair on routed lengths and antenna repair are skipped because the global route overflows, and the ECO stage cannot mend such a route (runs/eco.rst).
+The route is what keeps the block from sign-off. The full routes of the current floorplan end the flow's eight detailed-route iterations at 34,420 to 58,527 violations, mostly met1 and met2 shorts. On the third release build the routed wire fills 51% of the channels' tracks and 59% of met2 (runs/detailed_route.rst, section "Tracks against wire"). Reserving met1 and met2 in the global route gave the fewest violations and cut the timing misses from -3.993 to -0.244 ns, but its global route overflows by 20,861, and the router puts that overflow over the SRAMs, so the GDS carries more DRC markers and SRAM-edge faults than before (runs/release5.rst). Each lane is about 113,000 um2 after the tree, twice the plan's estimate, against about 95,000 um2 of channel 1 beside its bank column. A placement trial that gave each lane its own column routed worse (runs/detailed_route.rst, section "Gap fill and even columns"). Two probes then placed and routed the same netlist with the same scripts in larger cores (runs/larger_core.rst): 4.8% larger each way, at 33% utilization as the specification defines it, the flow's eight iterations end at 808 violations, and 9.5% larger, at 26%, at 328, against 34,420 in the frozen outline. In probe B's core the repaired route with the pin-joint patches left sign-off 17 router markers at two spots, 3 DRC markers and LVS shorts only at those markers (runs/larger_core.rst, section "Probe B through the final stage"). So the outline, fixed at 45%, is what the route misses. In it the lanes would have to lose roughly a third of their area, on the estimate that placeable area per cell is what counts, and the lane changes measured so far would take off about a tenth (runs/synthesis.rst, section "Area of one lane"). The choice between a larger outline and a smaller lane architecture is a change to the specification or to the plan, and neither has been made. Repair on routed lengths and antenna repair are skipped because the global route overflows, and the ECO stage cannot mend such a route (runs/eco.rst).
 
 ## Targets and results
 
