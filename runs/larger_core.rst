@@ -244,7 +244,7 @@ The ECO stage (``flow/autofocus/eco.tcl`` of 21a839f) was then run on the probe'
 
    [ERROR DRT-1231] Pin u_config_ring.status_ring\[5\]$_DFFE_PN0P_/RESET_B does not have access point
 
-The pin (``sdfrtp_1``, x = 2652.825 to 2656.555 um) crosses the gcell line at x = 2656.5 um by 0.055 um, while its preferred access point lies west of it (x = 2656.27 um). The router raises this error when a worker's box holds a pin but none of its access points. Gcell line 385 (x = 2656.5 um) is a multiple of seven gcells, the worker size of the router's iteration table, so it is a boundary of the first iteration's workers, and in a route that starts from existing wires that iteration visits every worker, where the first route's later iterations visit only workers with markers. This fits the error, but it was not confirmed. On the scratch design a route in a new session after an incremental global route, with three nets' wires removed as the ECO stage does, ran without the error on the patched and the unpatched database, while a route restarted from the stored guides alone stopped with DRT-1231 at a turned macro pin. So the ECO stage does not yet run on this block.
+The pin (``sdfrtp_1``, x = 2652.825 to 2656.555 um) crosses the gcell line at x = 2656.5 um by 0.055 um, while its preferred access point lies west of it (x = 2656.27 um). The router raises this error when a worker's box holds a pin but none of its access points. Gcell line 385 (x = 2656.5 um) is a multiple of seven gcells, the worker size of the router's iteration table, so it is a boundary of the first iteration's workers, and in a route that starts from existing wires that iteration visits every worker, where the first route's later iterations visit only workers with markers. This fits the error, but it was not confirmed. On the scratch design the error can be caught and the router called again in the same session after the named pin's net loses its wire and gets a new guide, but the second call started from 284 markers where the first had 61, as if the first call's wires stayed loaded in the router, so a retry would need a new session. The stage does neither. On the scratch design a route in a new session after an incremental global route, with three nets' wires removed as the ECO stage does, ran without the error on the patched and the unpatched database, while a route restarted from the stored guides alone stopped with DRT-1231 at a turned macro pin. So the ECO stage does not yet run on this block.
 
 More iterations in the frozen outline
 =====================================
