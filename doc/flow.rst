@@ -189,6 +189,8 @@ ECO
 
 ``flow/autofocus/eco.tcl`` is one timing ECO round on ``6_final.odb``. It reads sign-off's own parasitics where they exist (``build/signoff/autofocus/parasitics/``, one file a corner), removes the fill, repairs setup, hold and electrical misses, legalizes only new and resized cells, destroys the wires of every net whose pins moved or changed and routes those nets again. It then fills, extracts and streams ``7_eco.gds``.
 
+A detailed route that starts from existing wires in a new session can stop with ``DRT-1231`` at a pin that reaches a little way across the edge of one of the router's first-iteration workers, whose access points all lie in the next worker. On probe B's routed block a ``config_ring`` reset pin did so whenever the router was started again, and with that pin's net routed from its guide the route ran (runs/larger_core.rst). The ECO stage therefore writes such a pin to ``7_eco.release`` and ends with code 3, and make runs it again, up to five times, with the nets of the listed pins routed from their guides. A second router call in the same session is no way round, because it starts from the first call's wires as well.
+
 Running
 =======
 

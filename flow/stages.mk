@@ -55,7 +55,12 @@ $(BLOCK)/views/$(TOP).lef: $(STAMPS)/views
 # ECO ROUND
 eco: $(BLOCK)/7_eco.gds
 $(BLOCK)/7_eco.gds: $(STAMPS)/eco
-	$(RUN_STAGE) flow/$(TOP)/eco.tcl > $(BLOCK)/7_eco.log 2>&1 || (tail -30 $(BLOCK)/7_eco.log; exit 1)
+	rm -f $(BLOCK)/7_eco.release
+	for attempt in 1 2 3 4 5; do \
+	  $(RUN_STAGE) flow/$(TOP)/eco.tcl > $(BLOCK)/7_eco.log 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -30 $(BLOCK)/7_eco.log; exit 1; fi
 	@grep -E "^eco: |^stream: " $(BLOCK)/7_eco.log
 
 # OWN CHECKS

@@ -71,6 +71,18 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# A pin that the router named in DRT-1231 on an earlier attempt has its net
+# routed again from its guide.
+set release_file $out_dir/7_eco.release
+if {[file exists $release_file]} {
+  set handle [open $release_file]
+  foreach pin_name [split [string trim [read $handle]] "\n"] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on $pin_name to route again" }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+  close $handle
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -93,7 +105,21 @@ if {$route_markers > 0} {
   lappend eco_route_options -droute_end_iter 3
 }
 puts "eco: the routed block's report has $route_markers router markers"
-tee -variable route_messages [list detailed_route {*}$eco_route_options]
+
+# The router stops with DRT-1231 when a worker of its first iteration holds
+# a pin of a net that starts from its old wire but none of the pin's access
+# points. On probe B it was a config_ring reset pin that reaches 0.055 um
+# across a worker's edge, and with that pin's net routed from its guide the
+# route ran. A second call in the same session starts from the first call's
+# wires as well, so the pin is written down and make runs the stage again.
+if {[catch {tee -variable route_messages [list detailed_route {*}$eco_route_options]} message]} {
+  if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $route_messages -> pin_name]} { error $message }
+  set handle [open $release_file a]
+  puts $handle $pin_name
+  close $handle
+  puts "eco: DRT-1231 at $pin_name, whose net the next attempt routes from its guide"
+  exit 3
+}
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_messages]
 if {![llength $counts]} { error "eco: no violation count in the router's output" }
 set route_violations [lindex $counts end]
