@@ -238,13 +238,27 @@ So on a route that the router can finish, the flow's GDS, fill and streaming hol
 
 An antenna round removes the wires of the nets that it repairs and no others: on the saved route 59,531 signal nets had wires before ``repair_antennas_in_place`` and 58,468 after, so the router's first count of 58,246 comes from 1,063 nets routed again among the rest. On the scratch design of the pin-joint trials, a wire put back on a net after a diode was added kept the router from touching the net, and the diode stayed unconnected, so keeping the old wires is no way round the cost.
 
-The ECO stage (``flow/autofocus/eco.tcl`` of 21a839f) was then run on the probe's final database (6 threads). It changed 80 instances and released 251 nets, and its detailed route stopped in its first iteration:
+The ECO stage (``flow/autofocus/eco.tcl`` of 21a839f) was then run on the probe's final database (6 threads; later attempts 8). It changed 80 instances and released 251 nets, and its detailed route stopped in its first iteration:
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin u_config_ring.status_ring\[5\]$_DFFE_PN0P_/RESET_B does not have access point
 
-The pin (``sdfrtp_1``, x = 2652.825 to 2656.555 um) crosses the gcell line at x = 2656.5 um by 0.055 um, while its preferred access point lies west of it (x = 2656.27 um). The router raises this error when a worker's box holds a pin but none of its access points. Gcell line 385 (x = 2656.5 um) is a multiple of seven gcells, the worker size of the router's iteration table, so it is a boundary of the first iteration's workers, and in a route that starts from existing wires that iteration visits every worker, where the first route's later iterations visit only workers with markers. This fits the error, but it was not confirmed. On the scratch design the error can be caught and the router called again in the same session after the named pin's net loses its wire and gets a new guide, but the second call started from 284 markers where the first had 61, as if the first call's wires stayed loaded in the router, so a retry would need a new session. The stage does neither. On the scratch design a route in a new session after an incremental global route, with three nets' wires removed as the ECO stage does, ran without the error on the patched and the unpatched database, while a route restarted from the stored guides alone stopped with DRT-1231 at a turned macro pin. So the ECO stage does not yet run on this block.
+The pin (``sdfrtp_1``, x = 2652.825 to 2656.555 um) crosses the gcell line at x = 2656.5 um by 0.055 um, while its preferred access point lies west of it (x = 2656.27 um). The router raises this error when a worker's box holds a pin but none of its access points. Gcell line 385 (x = 2656.5 um) is a multiple of seven gcells, the worker size of the router's iteration table, so it is a boundary of the first iteration's workers, and in a route that starts from existing wires that iteration visits every worker, where the first route's later iterations visit only workers with markers. This fits the error, but it was not confirmed. On the scratch design a route in a new session after an incremental global route, with three nets' wires removed as the ECO stage does, ran without the error on the patched and the unpatched database, while a route restarted from the stored guides alone stopped with DRT-1231 at a turned macro pin. On the scratch design the error can be caught and the router called again in the same session after the named pin's net loses its wire and gets a new guide, but the second call started from 284 markers where the first had 61, as if the first call's wires stayed loaded in the router, so a retry needs a new session.
+
+Every restart of the router on probe B's routed block stopped at this pin. An antenna round started in a new session on the saved route (1,063 violations, 3,195 diodes) stopped there in its first iteration. A restart with the cell moved one site west and its six nets released ran (91 markers after the first iteration and 18 after the second), and so did one with only the pin's own net (``net2057``) released and no cell moved (65, then 17, the route's own 17). The ECO stage (4e019b4) therefore writes the pin that the router names to ``7_eco.release`` and ends with code 3, and make runs it again with those pins' nets routed from their guides. On probe B the first attempt stopped at the pin as before, and the second routed its 252 nets (3,351, 572, 404 and 93 markers in its four iterations). It then stopped at ``check_placement``, because the stage now pads ``and2_0``, which the probe's placement was not made with (36 padding faults). A third attempt with the older padding, in the scratch worktree only, finished the stage:
+
+====================================  ================  ================
+Figure (ss, extracted)                final stage       ECO round
+====================================  ================  ================
+setup WNS                             -0.623 ns         -0.153 ns
+setup TNS                             -1.357 ns         -0.272 ns
+hold WNS                              +0.034 ns         +0.032 ns
+router markers                        148 (17 after     93
+                                      the patches)
+====================================  ================  ================
+
+The round took three quarters off the setup miss and left 76 more router markers than it found, because its capped route of four iterations does not finish the 252 nets that it released.
 
 More iterations in the frozen outline
 =====================================

@@ -677,3 +677,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - larger_core.rst
+   * - ECO stage with the DRT-1231 retry, on probe B's final database
+     - 4e019b4 with probe B's core (third attempt with the older npc padding, scratch worktree)
+     - ECO round to ``7_eco.gds``
+     - -0.153 (extracted, ss)
+     - -0.272
+     - +0.032
+     - \-
+     - 93 router violations after the round's four iterations (17 before it)
+     - \-
+     - larger_core.rst

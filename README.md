@@ -75,7 +75,7 @@ Model and cases:
 - Routing: the full routes of the current floorplan end the flow's eight detailed-route iterations with 34,420 to 58,527 violations. The routed wire fills about half of the channels' tracks, and the markers follow the logic at every cell density, so the channels hold more wire than the router can finish (runs/detailed_route.rst). After the tree the lanes are about 113,000 um2 each, where the plan counted about half of 38,000 cells for all four, and lanes 0 to 2 spill out of channel 1 into the gaps, channel 2 and the east strip. A trial with even bank columns put each lane over its own banks and routed 29% worse in the first iteration, with the same half-perimeter wire. In cores 4.8% and 9.5% larger each way the same flow routes to 808 and 328 violations (runs/larger_core.rst), so the route needs either a larger outline than the specification's 45% or lanes about a third smaller, which the RTL changes measured so far do not come near. Both are changes to the specification or the plan and wait for that decision. The router restarted on the fifth release build's route removed 4 to 6% an iteration and stopped with DRT-1231 in its seventh. The flow caps the detailed route at eight iterations while the global route overflows, and repair and antenna repair are skipped there, so the routed block carries the shorts and the unrepaired slews into sign-off. Thinning the grid's met4 straps, whose via stacks cut the channels' met2 and met3 tracks at every rail, took the first iteration down by only 3.4% (half the straps) and 7.2% (a quarter), so the grid was left as it is (runs/detailed_route.rst, section "Sparser met4 straps").
 - Repair at global route: the flow repairs timing and slews at global route only when the overflow is under 500, which no run of the frozen outline has reached. Tried on the larger probe, that path first stopped the detailed router with DRT-1231. Three causes were found and fixed in the flow (runs/larger_core.rst, section "Causes of the repair path's faults"). The repaired block then started the detailed route at about twice the count of the unrepaired one, and the cause was the antenna repair at global route: its incremental route of the nets with new diodes moved about 2,500 nets from met3 and met4 down to met1 (first iteration 99,284 with diodes only, 68,804 with nothing inserted). Antennas are now only checked at global route and repaired after the detailed route, in up to three rounds, on a repaired route (runs/larger_core.rst, section "Antenna repair at global route"). Without it the repaired probe routes from 66,365 to 148 violations in 16 iterations and then stalls (145 after 39), so a repaired route now stops after 16 iterations. 131 of the 148 markers are `NS Metal` at the met4 pins of the two turned line buffers, and the fifth release build has 152 of them at the same pins, with 272 `m4.1` width faults in its GDS at the same four edges. The route stage now patches these joints after the router (`flow/pin_joints.tcl`), which cleared all 153 on the fifth release build's route with no marker type growing in their box (runs/detailed_route.rst, section "Pin joints at the turned line buffers"). Probe B's patched route, taken through the final stage without antenna rounds, gave sign-off 17 router markers at two spots, 3 DRC markers (one m1.2 there and two npc.2 at `and2_0` edges, now padded like `conb_1`), no m4.1, and LVS shorts only at the router's markers; its antennas (884 nets), requirement 4 (met4 capacitance +27%) and requirement 5 (3 endpoints) fail (runs/larger_core.rst, section "Probe B through the final stage"). The first antenna round on that probe inserted 3,195 diodes, and its detailed route, which routes the 1,063 repaired nets again, started at 58,246 violations and stood at 1,622 after ten iterations, so each round costs about a full route; no round has been finished. The stage's insertion-delay estimate after repair is unreliable (`EST-0026` on 217 trunk nets).
 - Global-route settings: since commit 85515cf the global route reserves 30% of met1 and met2 and 5% of met3. Of five settings probed on one tree, it gave the fewest violations after the first iteration (134,046 against 179,312 for the old 0.10/0.05), and its full route 34,420 against 58,527. Its global route overflows by 20,861, which the router lays over the SRAMs, so the GDS has more DRC markers and SRAM-edge faults than with the old setting (runs/release5.rst). The setting is kept for the router's count and the timing, and should be judged again once the lanes fit.
-- Timing: the remaining misses of the fifth release build are on nets with wire repeaters along detours (setup -0.244 ns, recovery -0.540 ns in func and -0.993 ns in shift and capture). One ECO round on the third release build took setup from -2.885 to -1.948 ns, but its re-routed reset net was detoured in turn, and on the fourth release build a re-routed net came back at 0.61 pF on an `a22oi_1` and setup fell to -21.654 ns. The ECO stage cannot close a route that is not clean (runs/eco.rst), and sign-off reads `6_final.odb`, not the ECO's output. On probe B's nearly clean route the ECO stage stopped in its first detailed-route iteration with DRT-1231 at a `config_ring` reset pin that crosses a gcell line by 0.055 um (runs/larger_core.rst), so it does not yet run on this block.
+- Timing: the remaining misses of the fifth release build are on nets with wire repeaters along detours (setup -0.244 ns, recovery -0.540 ns in func and -0.993 ns in shift and capture). One ECO round on the third release build took setup from -2.885 to -1.948 ns, but its re-routed reset net was detoured in turn, and on the fourth release build a re-routed net came back at 0.61 pF on an `a22oi_1` and setup fell to -21.654 ns. The ECO stage cannot close a route that is not clean (runs/eco.rst), and sign-off reads `6_final.odb`, not the ECO's output. On probe B's nearly clean route every restart of the router stopped with DRT-1231 at a `config_ring` reset pin that reaches 0.055 um across a worker's edge. The ECO stage now writes such a pin down and make runs it again with that pin's net routed from its guide; so run on probe B, the round took setup from -0.623 to -0.153 ns and left 93 router markers where the route had 17 (runs/larger_core.rst).
 - Requirement 4: the global-route table of ed63b5e held capacitance within 4.4% of extraction on the fourth release build's route, but with 30% of met1 and met2 reserved the overflowing global route's wire is 7.2 m against 5.2 m routed, and capacitance reads 12.9% to 37.7% high. Slack differs by up to 3.9 ns where the router detoured nets. It can be judged only on a clean route.
 - Size: 53,344 cells at four lanes against the requirements' estimate of about 38,000; the locked limits plan 76,000 (pending row `planned_cells`). The lane count stays at four because the throughput goal (546 cycles a line) needs four lanes (two would give 1,040), and the band order and memory map are built for four.
 - Mutants: the bars are met (26 of 30, 17 of 20); the survivors are described in runs/mutants.rst.
