@@ -294,14 +294,14 @@ Pin joints at the turned line buffers
 
 Every route of the block ends with ``NS Metal`` markers on met4 at the four vertical edges of the turned line buffers, and no iteration removes them. The fifth release build's router report (85515cf) has 153 of them, 152 on met4 and one on met3, and its sign-off DRC has 272 ``m4.1`` (met4 width) faults, every one within 0.5 um of the same four edges (x = 127.9, 525.2, 642.6 and 1039.9 um):
 
-======================  ==========  ==================  ===================
+======================  ==========  ===================  ===================
 Edge                    x (um)      router ``NS Metal``  sign-off ``m4.1``
-======================  ==========  ==================  ===================
-``line0`` west (write)  127.88      46                  82
-``line0`` east (read)   525.38      38                  64
-``line1`` west (read)   642.62      36                  66
-``line1`` east (write)  1040.12     32                  60
-======================  ==========  ==================  ===================
+======================  ==========  ===================  ===================
+``line0`` west (write)  127.88      46                   82
+``line0`` east (read)   525.38      38                   64
+``line1`` west (read)   642.62      36                   66
+``line1`` east (write)  1040.12     32                   60
+======================  ==========  ===================  ===================
 
 The cause is the pin's shape. A signal pin of the 1 KB macro is a met4 rectangle 0.38 um wide and 1.06 um deep at the macro's edge. Turned by 90 degrees it lies across met4's direction, so a met4 wire can only meet it from along the edge. On ``line1``'s west edge a met4 track runs exactly on the edge (x = 642.62 um), and the router's wire on it, 0.3 um wide, overlaps the pin by 0.15 x 0.19 um, less than the layer's width in both directions::
 
