@@ -18,10 +18,12 @@ module config_ring (
   localparam logic [17:0] DEFAULT_CONFIG = {4'd8, 8'd64, 6'd63};
 
   // RESETS
-  logic ring_reset_n;          // ring domain
-  logic ring_core_reset_n;     // core reset seen in ring_clk
-  logic core_reset_n;          // core domain
-  logic core_ring_reset_n;     // ring reset seen in clk
+  logic ring_reset_n;          // ring domain, asserts at once
+  logic core_reset_n;          // core domain, asserts at once
+  logic ring_own_run_n;        // ring reset sampled in ring_clk
+  logic ring_core_run_n;       // core reset sampled in ring_clk
+  logic core_own_run_n;        // core reset sampled in clk
+  logic core_ring_run_n;       // ring reset sampled in clk
   logic ring_handshake_reset_n;
   logic core_handshake_reset_n;
 
@@ -32,13 +34,6 @@ module config_ring (
     .rst_out_n (ring_reset_n)
   );
 
-  reset_sync ring_core_reset_sync (
-    .clk       (ring_clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_core_reset_n)
-  );
-
   reset_sync core_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
@@ -46,15 +41,39 @@ module config_ring (
     .rst_out_n (core_reset_n)
   );
 
-  reset_sync core_ring_reset_sync (
+  // Each half of the handshake sees both resets only at its own clock's
+  // edges, so that no load enable or crossing word in it changes between
+  // edges when a reset of either domain falls.
+  reset_sync #(.SAMPLED(1'b1)) ring_own_sample (
+    .clk       (ring_clk),
+    .rst_in_n  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_own_run_n)
+  );
+
+  reset_sync #(.SAMPLED(1'b1)) ring_core_sample (
+    .clk       (ring_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_core_run_n)
+  );
+
+  reset_sync #(.SAMPLED(1'b1)) core_own_sample (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_own_run_n)
+  );
+
+  reset_sync #(.SAMPLED(1'b1)) core_ring_sample (
     .clk       (clk),
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_ring_reset_n)
+    .rst_out_n (core_ring_run_n)
   );
 
-  assign ring_handshake_reset_n = ring_reset_n & ring_core_reset_n;
-  assign core_handshake_reset_n = core_reset_n & core_ring_reset_n;
+  assign ring_handshake_reset_n = ring_own_run_n & ring_core_run_n;
+  assign core_handshake_reset_n = core_own_run_n & core_ring_run_n;
 
   // RING REGISTER
   logic [31:0] ring_register;
@@ -101,7 +120,7 @@ module config_ring (
   logic        acknowledge_ring;
   logic        acknowledged;
   logic        start_transfer;
-  logic [13:0] status_held;    // core side, held until the next capture
+  logic [13:0] status_held;    // core side, held until the next commit
 
   sync_bit acknowledge_sync (
     .clk   (ring_clk),
@@ -155,8 +174,15 @@ module config_ring (
   end
 
   // CORE SIDE OF THE HANDSHAKE
-  logic request_core;
-  logic capture;
+  localparam logic [1:0] COMMIT_WAIT = 2'd3;
+
+  logic        request_core;
+  logic        capture;
+  logic        commit;
+  logic        staged_valid;
+  logic [1:0]  commit_wait;
+  logic [17:0] config_staged;
+  logic [13:0] status_staged;
 
   sync_bit request_sync (
     .clk   (clk),
@@ -165,25 +191,50 @@ module config_ring (
     .q     (request_core)
   );
 
-  assign capture = request_core ^ acknowledge_toggle;
-  assign config_load = capture;
+  // A capture waits four cycles before it is committed and acknowledged.
+  // A reset of either domain that falls near the capture edge can tear the
+  // staged words, and it reaches core_handshake_reset_n within three
+  // cycles, which discards them.
+  assign capture = (request_core ^ acknowledge_toggle) & ~staged_valid;
+  assign commit = staged_valid & (commit_wait == 2'd0);
+  assign config_load = commit;
 
   always_ff @(posedge clk or negedge core_handshake_reset_n) begin
     if (!core_handshake_reset_n) begin
+      staged_valid <= 1'b0;
+      commit_wait <= 2'd0;
       acknowledge_toggle <= 1'b0;
-    end else if (capture) begin
-      acknowledge_toggle <= ~acknowledge_toggle;
+    end else begin
+      if (capture) begin
+        staged_valid <= 1'b1;
+        commit_wait <= COMMIT_WAIT;
+      end else if (commit) begin
+        staged_valid <= 1'b0;
+      end else if (staged_valid) begin
+        commit_wait <= commit_wait - 2'd1;
+      end
+
+      if (commit) begin
+        acknowledge_toggle <= ~acknowledge_toggle;
+      end
     end
   end
 
-  // Qualified crossing: request_data is held while the request is open.
-  // The configuration survives a ring reset, since a tile may be using it.
+  // Qualified crossing: request_data is held while the request is open
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      config_staged <= request_data;
+      status_staged <= status_core;
+    end
+  end
+
+  // The configuration survives a ring reset, since a tile may be using it
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       config_core <= 18'd0;
       config_valid <= 1'b0;
-    end else if (capture) begin
-      config_core <= request_data;
+    end else if (commit) begin
+      config_core <= config_staged;
       config_valid <= 1'b1;
     end
   end
@@ -191,8 +242,8 @@ module config_ring (
   // No reset here, so that a core reset cannot change the word while the
   // ring side is loading it
   always_ff @(posedge clk) begin
-    if (capture) begin
-      status_held <= status_core;
+    if (commit) begin
+      status_held <= status_staged;
     end
   end
 

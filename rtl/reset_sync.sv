@@ -1,5 +1,7 @@
-// Reset synchronizer with asynchronous assert and synchronous release.
-module reset_sync (
+// Reset synchronizer, released at a clock edge and asserted at once or at an edge.
+module reset_sync #(
+  parameter bit SAMPLED = 1'b0   // assert at a clock edge as well
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -8,11 +10,17 @@ module reset_sync (
 
   logic [1:0] stages;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stages <= 2'b00;
-    end else begin
-      stages <= {stages[0], 1'b1};
+  if (SAMPLED) begin : g_sampled
+    always_ff @(posedge clk) begin
+      stages <= {stages[0], rst_in_n};
+    end
+  end else begin : g_immediate
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stages <= 2'b00;
+      end else begin
+        stages <= {stages[0], 1'b1};
+      end
     end
   end
 

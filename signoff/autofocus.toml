@@ -53,7 +53,7 @@ output_ns = [0.0, 6.25]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through a reset_sync in each clock that they clear"
+reason = "each reset reaches the flops of its own domain through a reset_sync that asserts at once and releases at a clock edge, and both halves of the configuration handshake through a reset_sync that samples it at that half's clock edges; a word staged near a reset is discarded by the sampled reset before it is committed"
 
 [[crossing]]
 scheme = "other"
