@@ -11,8 +11,20 @@ module reset_sync #(
   logic [1:0] stages;
 
   if (SAMPLED) begin : g_sampled
+    logic cleared_n;
+
+    // The input clears only the first flop, and the two after it sample
+    // that flop, so the output falls two edges after the reset does.
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        cleared_n <= 1'b0;
+      end else begin
+        cleared_n <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      stages <= {stages[0], rst_in_n};
+      stages <= {stages[0], cleared_n};
     end
   end else begin : g_immediate
     always_ff @(posedge clk or negedge rst_in_n) begin
