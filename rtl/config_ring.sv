@@ -18,14 +18,15 @@ module config_ring (
   localparam logic [17:0] DEFAULT_CONFIG = {4'd8, 8'd64, 6'd63};
 
   // RESETS
-  logic ring_reset_n;          // ring domain, asserts at once
-  logic core_reset_n;          // core domain, asserts at once
-  logic ring_own_run_n;        // ring reset sampled in ring_clk
+  logic ring_reset_n;          // ring domain
+  logic core_reset_n;          // core domain
+  logic core_ring_reset_n;     // ring reset seen in clk
   logic ring_core_run_n;       // core reset sampled in ring_clk
   logic core_own_run_n;        // core reset sampled in clk
   logic core_ring_run_n;       // ring reset sampled in clk
   logic ring_handshake_reset_n;
-  logic core_handshake_reset_n;
+  logic core_toggle_reset_n;
+  logic core_staging_reset_n;
 
   reset_sync ring_reset_sync (
     .clk       (ring_clk),
@@ -41,16 +42,16 @@ module config_ring (
     .rst_out_n (core_reset_n)
   );
 
-  // Each half of the handshake sees both resets only at its own clock's
-  // edges, so that no load enable or crossing word in it changes between
-  // edges when a reset of either domain falls.
-  reset_sync #(.SAMPLED(1'b1)) ring_own_sample (
-    .clk       (ring_clk),
+  reset_sync core_ring_reset_sync (
+    .clk       (clk),
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (ring_own_run_n)
+    .rst_out_n (core_ring_reset_n)
   );
 
+  // The sampled copies change only at their clock's edges. The ring side
+  // takes the core reset only this way, because it would otherwise change
+  // the load enable of status_ring, which rst_n leaves alone.
   reset_sync #(.SAMPLED(1'b1)) ring_core_sample (
     .clk       (ring_clk),
     .rst_in_n  (rst_n),
@@ -72,8 +73,9 @@ module config_ring (
     .rst_out_n (core_ring_run_n)
   );
 
-  assign ring_handshake_reset_n = ring_own_run_n & ring_core_run_n;
-  assign core_handshake_reset_n = core_own_run_n & core_ring_run_n;
+  assign ring_handshake_reset_n = ring_reset_n & ring_core_run_n;
+  assign core_toggle_reset_n = core_reset_n & core_ring_reset_n;
+  assign core_staging_reset_n = core_own_run_n & core_ring_run_n;
 
   // RING REGISTER
   logic [31:0] ring_register;
@@ -174,49 +176,41 @@ module config_ring (
   end
 
   // CORE SIDE OF THE HANDSHAKE
-  localparam logic [1:0] COMMIT_WAIT = 2'd3;
-
   logic        request_core;
   logic        capture;
   logic        commit;
-  logic        staged_valid;
-  logic [1:0]  commit_wait;
+  logic [3:0]  staging;        // one flop for each cycle from capture to commit
   logic [17:0] config_staged;
   logic [13:0] status_staged;
 
   sync_bit request_sync (
     .clk   (clk),
-    .rst_n (core_handshake_reset_n),
+    .rst_n (core_toggle_reset_n),
     .d     (request_toggle),
     .q     (request_core)
   );
 
-  // A capture waits four cycles before it is committed and acknowledged.
-  // A reset of either domain that falls near the capture edge can tear the
-  // staged words, and it reaches core_handshake_reset_n within three
-  // cycles, which discards them.
-  assign capture = (request_core ^ acknowledge_toggle) & ~staged_valid;
-  assign commit = staged_valid & (commit_wait == 2'd0);
+  // Either reset clears the toggles at once, so capture can change inside
+  // an edge's window and tear the staged words. A capture therefore passes
+  // through four staging flops before it is committed and acknowledged,
+  // and the sampled resets clear them within three edges of either reset.
+  assign capture = (request_core ^ acknowledge_toggle) & ~|staging;
+  assign commit = staging[3];
   assign config_load = commit;
 
-  always_ff @(posedge clk or negedge core_handshake_reset_n) begin
-    if (!core_handshake_reset_n) begin
-      staged_valid <= 1'b0;
-      commit_wait <= 2'd0;
-      acknowledge_toggle <= 1'b0;
+  always_ff @(posedge clk or negedge core_staging_reset_n) begin
+    if (!core_staging_reset_n) begin
+      staging <= 4'd0;
     end else begin
-      if (capture) begin
-        staged_valid <= 1'b1;
-        commit_wait <= COMMIT_WAIT;
-      end else if (commit) begin
-        staged_valid <= 1'b0;
-      end else if (staged_valid) begin
-        commit_wait <= commit_wait - 2'd1;
-      end
+      staging <= {staging[2:0], capture};
+    end
+  end
 
-      if (commit) begin
-        acknowledge_toggle <= ~acknowledge_toggle;
-      end
+  always_ff @(posedge clk or negedge core_toggle_reset_n) begin
+    if (!core_toggle_reset_n) begin
+      acknowledge_toggle <= 1'b0;
+    end else if (commit) begin
+      acknowledge_toggle <= ~acknowledge_toggle;
     end
   end
 
