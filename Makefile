@@ -20,7 +20,7 @@ export TECH_DIR := $(TECH)
 export TOP
 export THREADS
 
-.PHONY: all tech synth floorplan global place signoff own-checks check-scan check-reset ci-global place-report ci ci-signoff check-floorplan check-modes clean FORCE
+.PHONY: all tech synth floorplan global place signoff own-checks check-scan check-reset check-reset-window ci-global place-report ci ci-signoff check-floorplan check-modes clean FORCE
 all: place-report
 
 # A stage that stops on an error leaves no target behind, so the next run
@@ -116,7 +116,12 @@ check-reset: $(BLOCK)/6_final.gds
 	scripts/reset_sim $(SYNTH)/$(TOP).v $(BUILD)/checks/synth
 	scripts/reset_sim $(BLOCK)/6_final.odb $(BUILD)/checks/final
 
-own-checks: flow-checks check-scan check-reset check-floorplan
+# Timed simulation of config_ring's own netlist, with each reset falling
+# across the setup and hold window of every edge of a transfer.
+check-reset-window:
+	scripts/reset_window $(BUILD)/checks
+
+own-checks: flow-checks check-scan check-reset check-reset-window check-floorplan
 
 # CHECKS
 # The placement stage itself stops on an unconstrained endpoint, a constraint

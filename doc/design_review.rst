@@ -2,7 +2,7 @@
 Autofocus block: design review
 ==============================
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below came with a failing case. The plan was changed for every one, and the last column names the test or run that covers it. A second reading of the plan added S1 and S2.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below came with a failing case. The plan was changed for every one, and the last column names the test or run that covers it, or says that none does. A second reading of the plan gave five cases, recorded as S1 to S5.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,63 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - ``ring_dout`` is launched on the falling edge of ``ring_clk``. That leaves half a period of hold margin whatever the insertion delays, and 2.5 ns of the 22.5 ns output budget after the falling edge.
      - Sign-off setup and hold on ``ring_dout`` in every mode. On the globally placed database the path starts at the falling edge and has 27.3 ns of hold slack at the fast corner. Setup there (-7.6 ns) is before any buffering, with 9.5 ns of clock-to-output into the unbuffered port wire, and is open until the routed run.
+   * - S3
+     - A ring reset that falls at the capture edge of a transfer can tear the core's copy of the configuration, and a core reset at the ring's acknowledge edge can tear the ring's status copy, because each reset cleared the other domain's half of the handshake asynchronously.
+     - high
+     - The core passes each capture through four staging flops before it commits and acknowledges it. The staging flops see both resets, and the ring's half of the handshake sees ``rst_n``, only through a sampled ``reset_sync``, which asserts and releases at clock edges, so a reset that tears a capture clears it within three edges, before the commit.
+     - ``scripts/reset_window``, a timed gate-level simulation of ``config_ring`` with the cells' SDF delays in which each reset falls across the capture and acknowledge edges.
+   * - S4
+     - After a core reset the first tile could start before the transfer that follows the reset had brought its configuration.
+     - high
+     - ``img_tready`` waits for the transfer that follows the reset.
+     - Testbench core reset runs, alone and together with the ring reset.
+   * - S5
+     - A capture cycle that pulses both clocks has unchecked hold paths between them, such as ``request_data`` to the core's staged configuration, so patterns can fail on good parts.
+     - medium
+     - The plan requires that in capture the tester pulses only one of ``clk`` and ``ring_clk`` in a cycle.
+     - No run covers it.
+
+Review of the handshake change
+==============================
+
+The change to the configuration handshake after RTL freeze (S3) was reviewed in the same way, by a reviewer who had no part in it and read only the requirements and the plan. Its first form cleared the whole core half through sampled resets and opened the transfer after a ring reset at the fourth ``ring_clk`` edge. The findings below were fixed in the plan and the RTL before the change was taken through the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With ``clk`` stopped through a core reset, the core half kept its old toggles while the ring half reset and went on. A ring update made before ``clk`` started was then acknowledged by the old toggle, and the transfer after the reset was lost.
+     - high
+     - The toggles of both halves clear at once again. Only the core's staging flops and the ring half take the other domain's reset through the sampled ``reset_sync``.
+     - Testbench core reset run: ``clk`` stopped through a functional core reset, with a ring update before it starts, after an odd and an even number of transfers.
+   * - H2
+     - The plan did not say how ``status_held`` is reset. Cleared at once by ``rst_n``, it could change inside the window of the ring edge that loads the ring's status copy, which ``rst_n`` leaves alone.
+     - medium
+     - The plan states that ``status_held`` has no reset and changes only at a commit.
+     - ``scripts/reset_window``, core reset across the ring's load of the status.
+   * - H3
+     - With ``clk`` at 50 ns a transfer takes up to 13 ``ring_clk`` periods, so an update queued behind an open transfer was still in flight 14 periods later and the fresh-status rule returned old status.
+     - medium
+     - The first of the two updates comes 28 periods or more after any earlier update or reset.
+     - No run covers it, because the testbench runs ``clk`` at 12.5 ns only.
+   * - H4
+     - A reset that rises inside the setup window of the other clock's first synchronizer edge is seen one edge later, so the exact edge counts of the reset table move by one.
+     - low
+     - The reset table gives the later edge for that case.
+     - No run covers it. Zero-delay simulation cannot place the release inside the window.
+   * - H5
+     - With the transfer after a ring reset at the fourth edge, an update at the third edge, the first that the ring accepts, replaced the defaults before they were sent. Test mode did not state the order.
+     - low
+     - The ring half clears with its own reset at once again, so the transfer of the defaults opens at the third edge and an update at that edge is sent by the next transfer. In ``test_mode`` both fall on the first edge in the same order.
+     - Testbench ring reset runs, which update from the third edge and check the next tile's configuration. No run checks that the defaults reached the core first.
+   * - H6
+     - The plan did not name the register that the core captures from. Captured from the ring's configuration itself, a second update during an open transfer could tear the capture with ``clk`` at 50 ns.
+     - medium
+     - The plan names the transfer register ``request_data``, loaded at the edge that opens the transfer and held until the acknowledge.
+     - Testbench sequencing run, which strobes two updates of one word inside an open transfer. No run changes the word while a transfer is open, or runs ``clk`` at 50 ns.

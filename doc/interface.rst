@@ -10,7 +10,7 @@ Ports
 ============================  ===  =====  =====  ====================================================
 Port                          Dir  Width  Edge   Function
 ============================  ===  =====  =====  ====================================================
-``clk``                       in   1      south  core clock, 12.5 ns
+``clk``                       in   1      south  core clock, 12.5 ns (any period up to 50 ns in ``func``)
 ``rst_n``                     in   1      south  core reset, active low
 ``img_tdata``                 in   24     west   I in 11:0, Q in 23:12, two's complement
 ``img_tvalid``                in   1      west   sample valid
@@ -37,16 +37,16 @@ Both streams follow AXI4-Stream: a transfer happens on a ``clk`` edge with valid
 Image stream
 ============
 
-Ingest accepts one sample a cycle while a line slot is free. After a line's 64th sample, ``img_tready`` stays high if another slot is free. A line is written into its slot as it arrives, and it is read back only once all of it is in, so a slot is never read and written at once.
+Ingest accepts one sample a cycle while a line slot is free, except at the 64 - n ``clk`` edges after an early TLAST on sample n, while it writes the zeros. After a line's 64th sample, ``img_tready`` stays high if another slot is free. A line is written into its slot as it arrives, and it is read back only once all of it is in, so a slot is never read and written at once.
 
 * Ingest holds up to eight lines. With input waiting, a new line is accepted every 520 cycles in steady state.
-* After a tile's last line, ingest accepts at most four lines of the next tile (the buffer that does not hold the scratch) until the cycle after the one in which the tile's 64th phase word is taken.
+* After a tile's last line, ingest accepts at most four lines of the next tile (the buffer that does not hold the scratch) until the tile's 64th phase word is taken. It takes the fifth line's first sample from the second ``clk`` edge after the edge that takes that word.
 * A malformed line is handled as in the plan (*Malformed lines*), and ``img_tready`` stays high while the extra samples of a late TLAST are dropped.
 
 Phase stream
 ============
 
-Each tile gives 64 phase words, word k for azimuth bin k, word 0 always 0 and TLAST on word 63. ``phase_tready`` may be held low for any time. Back-pressure fills the CORDIC's eight-word output queue, which then stops the drain of the scratch and holds the tile's scratch, and through it the next tile's second half of lines. No word is lost or repeated.
+Each tile gives 64 phase words, word k for azimuth bin k, word 0 always 0 and TLAST on word 63. ``phase_tready`` may be held low for any time. Back-pressure fills the CORDIC's eight-word output queue and the two registers of the phase output, ten words in all. That stops the drain of the scratch and holds the tile's scratch, and through it the next tile's second half of lines. No word is lost or repeated.
 
 Configuration ring
 ==================
@@ -62,7 +62,7 @@ Bits       Field               Default  Meaning
 17:14      ``iterations``      8        power-iteration passes, 0 to 15
 18         ``short_line``      0        read only: a line had an early TLAST
 19         ``long_line``       0        read only: a line had a late TLAST
-20         ``busy``            0        read only: a tile has been accepted and its last word not yet taken
+20         ``busy``            0        read only: from a tile's first sample until its word 63 is taken
 25:21      ``norm``            0        read only: last pass norm q + 1, set when a tile's passes end
 31:26      ``tiles``           0        read only: tiles whose word 63 was taken, modulo 64, cleared by a core reset
 =========  ==================  =======  ==================================================
@@ -82,7 +82,7 @@ Operations
 
 ``ring_dout`` shows bit 0 of the register from the falling edge after each rising edge. A master writes a block by shifting 32 bits and then strobing an update. It reads the block by shifting the next 32 bits out.
 
-The status in an update's word is the copy that the core took at the previous transfer's acknowledge. A master that wants fresh status strobes two updates, 14 ``ring_clk`` periods or more apart, the first one 14 periods or more after any earlier update or reset, so that no transfer is open or pending when it is made.
+The status in an update's word is the copy of the last acknowledged transfer, which the core took at that transfer's capture and committed with its configuration. Until the transfer that follows a reset is acknowledged, an update loads the copy from before a core reset, or zeros after a ring reset. A master that wants fresh status strobes two updates, 14 ``ring_clk`` periods or more apart, the first one 28 periods or more after any earlier update or reset, so that no transfer is open or pending when it is made. A transfer takes up to 13 periods with ``clk`` at 50 ns, and an earlier update can wait for one open transfer before its own.
 
 Where requests meet
 ===================
@@ -92,12 +92,12 @@ Case                                              Outcome
 ================================================  ==============================================================================
 Ring update while a tile accumulates or iterates  The tile keeps its snapshot. The new values apply from the next tile whose first sample ingest accepts after the transfer completes.
 Ring update between tiles, input waiting          A transfer that completes before the next tile's first sample is accepted applies to that tile. Otherwise the order is free: either the old or the new values are used, whole.
-Two updates in one open transfer                  The later one is sent after the open transfer ends. The earlier is never seen half-applied.
+Updates while a transfer is open                  Of the updates made while a transfer is open, only the last is sent, once that transfer ends, and none is seen half-applied.
 Ingest against the scratch                        Ingest never writes the scratch buffer while its tile is open. It waits with ``img_tready`` low.
 Back-pressure on the phase stream                 The phase output and the drain of the scratch stop once the CORDIC's queue is full, the scratch stays held, and ingest stops after four lines of the next tile.
 Back-pressure on the image stream                 None is applied from outside, the block only lowers ``img_tready``.
-Core reset during a transfer                      The transfer is abandoned in both domains, and a new one follows the reset.
-Ring reset during a transfer                      The core discards the capture, and a transfer of the defaults follows the reset.
+Core reset during a transfer                      The transfer is abandoned in both domains, and the core discards a capture that it has not yet committed. No register is torn, and a new transfer follows the reset.
+Ring reset during a transfer                      A capture that the core committed before the ring reset reached it stays, one not yet committed is discarded, and a transfer of the defaults follows the reset. A tile that ingest starts before the defaults arrive uses the values before the interrupted update or those of that update, whole.
 ================================================  ==============================================================================
 
 Reset behaviour at the ports
@@ -107,7 +107,7 @@ Reset behaviour at the ports
 Reset               Port behaviour
 ==================  =======================================================================================================
 ``rst_n`` low       ``img_tready`` = 0, ``phase_tvalid`` = 0. Ring shifts and updates continue.
-after ``rst_n``     the configuration transfer that follows the reset opens at the third ``ring_clk`` rising edge after ``rst_n`` rises. ``img_tready`` rises at the third or fourth ``clk`` rising edge after that one, 125 to 200 ns after ``rst_n``. The first sample accepted is sample 0 of line 0 of a tile.
+after ``rst_n``     the configuration transfer that follows the reset opens at the fourth ``ring_clk`` rising edge after ``rst_n`` rises, or the fifth if ``rst_n`` rises inside the first edge's setup window. ``img_tready`` rises at the seventh or eighth ``clk`` rising edge after that one, 225 to 300 ns after ``rst_n`` with ``clk`` at 12.5 ns and the transfer at the fourth edge. These counts hold while both clocks run through the release. If ``clk`` starts later, ``img_tready`` rises by the ninth ``clk`` edge after the transfer has opened and ``clk`` has started. The first sample accepted is sample 0 of line 0 of a tile.
 ``ring_rst_n`` low  ring shifts and updates are ignored, ``ring_dout`` is 0. Streams continue.
-after ring reset    the third ``ring_clk`` rising edge after ``ring_rst_n`` rises is the first that shifts or updates.
+after ring reset    the third ``ring_clk`` rising edge after ``ring_rst_n`` rises is the first that shifts or updates. The transfer that follows the reset opens at the same edge and carries the defaults. An update at that edge is sent by the next transfer.
 ==================  =======================================================================================================

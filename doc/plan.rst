@@ -141,33 +141,33 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a two-stage ``reset_sync`` in their own clock.
 
-* ``rst_n`` alone clears the tile in progress, the line buffers' state, the status flags and the core's copy of the configuration. It holds ``img_tready`` and ``phase_tvalid`` low. The ring's configuration is kept, and one configuration transfer follows the reset, after which the core's copy equals the ring's. Ingest raises ``img_tready`` only once that transfer has completed, and the first line accepted is line 0 of a new tile.
+* ``rst_n`` alone clears the tile in progress, the line buffers' state, the status flags and the core's copy of the configuration. It holds ``img_tready`` and ``phase_tvalid`` low. The ring's configuration is kept, and one configuration transfer follows the reset, after which the core's copy equals the ring's. Ingest raises ``img_tready`` only once the core has committed that transfer, and the first line accepted is line 0 of a new tile.
 * ``ring_rst_n`` alone restores the configuration defaults in the ring and clears the ring's shift register. A tile in progress continues with its own snapshot. One transfer of the defaults follows the reset.
 * Both together act as both alone.
 
-Each reset also clears the other domain's half of the configuration handshake through a ``reset_sync`` in that domain, so the two halves always restart together. A transfer cannot tear while either side is in reset.
+Each reset also clears the toggles of both halves of the configuration handshake, through a ``reset_sync`` in each clock, so the two halves restart together even while one clock is stopped. The core's staging flops (*Configuration ring*) see both resets, and the ring's half of the handshake sees ``rst_n``, only through the sampled form of ``reset_sync``. Its first flop is cleared at once and two flops with no clear sample it, so it asserts at the second edge of its clock after the reset falls, releases at the third after the reset rises, and changes only at that clock's edges. A reset that falls near a capture edge can tear the staged words, but it reaches the staging flops within three ``clk`` edges and clears them before the commit. No register that a reset leaves alone therefore takes a torn word. The core's status copy ``status_held`` has no reset and changes only at a commit, and the load enable of the ring's status copy cannot change between ``ring_clk`` edges when ``rst_n`` falls.
 
 Minimum reset lengths are 4 ``ring_clk`` periods (200 ns) for ``rst_n`` and 4 ``ring_clk`` periods for ``ring_rst_n``. Both must reach the other clock's synchronizer, and the slower clock sets the length.
 
 The first ``clk`` edge after ``rst_n`` rises at which the core can act is the third, and the first ``ring_clk`` edge at which the ring accepts a shift or an update is the third after ``ring_rst_n`` rises. A shift on the second edge is ignored.
 
-In ``test_mode`` each ``reset_sync`` passes its reset input straight through, so the tester controls reset.
+In ``test_mode`` each ``reset_sync``, sampled or not, passes its reset input straight through, so the tester controls reset. The transfer after ``rst_n`` then opens at the first ``ring_clk`` rising edge after the release, and the first ``ring_clk`` edge after ``ring_rst_n`` rises shifts or updates.
 
 Configuration ring
 ------------------
 
 The ring register is 32 bits. While ``ring_shift`` is high, each ``ring_clk`` edge shifts ``ring_din`` into bit 31 and bit 0 out towards ``ring_dout``, least significant bit first. ``ring_dout`` is bit 0 retimed on the falling edge of ``ring_clk``, so that the next block on the ring samples it half a period later whatever the two blocks' clock insertion delays.
 
-A cycle with ``ring_update`` high and ``ring_shift`` low loads the ring's configuration from bits 17:0 and, on the same edge, loads the ring register with the new configuration in bits 17:0 and the latest status in bits 31:18. Bit fields are in the interface notes.
+A cycle with ``ring_update`` high and ``ring_shift`` low loads the ring's configuration from bits 17:0 and, on the same edge, loads the ring register with the new configuration in bits 17:0 and the status copy of the last acknowledged transfer in bits 31:18. Bit fields are in the interface notes.
 
-After an update the ring sends the configuration to the core by a toggle handshake. The core takes the new configuration and a copy of its status at the same edge and acknowledges, and that status copy is what the next update loads into the ring register. An update made while a transfer is still open is sent once that transfer ends.
+After an update the ring sends the configuration to the core by a toggle handshake. At the edge that opens a transfer the ring loads its transfer register ``request_data`` with the ring's configuration, and holds it until the transfer is acknowledged. The core captures that word and a copy of its status at the same edge and passes the capture through four staging flops, one a cycle. At the fourth it commits both (``config_core``, ``config_valid`` and ``status_held``) and toggles the acknowledge. The ring takes the status copy when it sees the acknowledge, and the next update loads it into the ring register. A transfer carries the ring's configuration as it stands when the transfer starts, so of the updates made while a transfer is open only the last is sent, once that transfer ends.
 
 Defaults are window 64, tile length 64 and iteration count 8. A tile length of 0 acts as 1.
 
 Test modes
 ----------
 
-In ``shift`` and ``capture`` (``test_mode`` = 1) the tester drives both clocks at 20 MHz. It may stop both clocks while it holds a reset, and the block leaves such a reset as it leaves a functional one. There are eight scan chains: chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``, entering at ``scan_in[n]`` and leaving at ``scan_out[n]``. Chain 7 starts and ends on rising-edge flops. The falling-edge ``ring_dout`` register sits inside it behind a rising-edge flop, shifts in the same cycle as that flop and so acts as its lockup stage, and chain 7 shifts one cycle fewer than it has flops. Chains never mix clocks, so no other lockup stage is needed. Every clock gate takes ``scan_en`` as its test enable.
+In ``shift`` and ``capture`` (``test_mode`` = 1) the tester drives both clocks at 20 MHz. In capture the tester pulses only one of ``clk`` and ``ring_clk`` in a cycle, because paths between the two clocks have no hold check. It may stop both clocks while it holds a reset, and the block leaves such a reset as it leaves a functional one, with the edge counts of ``test_mode`` given under *Resets*. There are eight scan chains: chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``, entering at ``scan_in[n]`` and leaving at ``scan_out[n]``. Chain 7 starts and ends on rising-edge flops. The falling-edge ``ring_dout`` register sits inside it behind a rising-edge flop, shifts in the same cycle as that flop and so acts as its lockup stage, and chain 7 shifts one cycle fewer than it has flops. Chains never mix clocks, so no other lockup stage is needed. Every clock gate takes ``scan_en`` as its test enable.
 
 In ``func`` the scan ports are not timed. Each ``scan_in`` reaches only the scan input of its chain's first flop, which ``scan_en`` held low leaves unselected, and ``scan_out`` is sampled by the tester only in ``shift`` and ``capture``. The scan shift check on the final netlist proves the first part: it traces each ``scan_in`` to exactly one scan input and shifts every chain through ``scan_en``.
 
@@ -176,6 +176,8 @@ RTL freeze
 
 The RTL is frozen. Its synthesis gives 60,386 cells and 537,697 um2 of cell area, and the outline computed from it at 45% starting utilization is fixed: core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um (4,356,218 um2), as derived in the floorplan notes. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
-Two changes followed freeze. The CORDIC was unrolled into 16 pipeline stages, which took 9,213 cells, a seventh of the block, and kept the east strip and the east end of channel 2 full while the global route overflowed there (runs/global_route.rst). It now runs one iteration a cycle with the same arithmetic, so the phase words are unchanged, and the netlist has 53,353 cells and 479,933 um2. The outline stays as fixed, which puts the starting utilization of the current netlist at about 40%.
+Three changes followed freeze. The CORDIC was unrolled into 16 pipeline stages, which took 9,213 cells, a seventh of the block, and kept the east strip and the east end of channel 2 full while the global route overflowed there (runs/global_route.rst). It now runs one iteration a cycle with the same arithmetic, so the phase words are unchanged, and the netlist has 53,353 cells and 479,933 um2. The outline stays as fixed, which puts the starting utilization of the current netlist at about 40%.
 
 The second is one register, for timing. The worst extracted setup path of the second release run (-1.391 ns at ss) ran from ``phase_tready`` on the east edge through the phase output's handshake to the scratch hold and tile count in ``ingest`` at the west edge, 2.5 mm away, after the port's 6.25 ns budget. The phase output now registers the end of a tile's last word, so ingest reopens the scratch buffer one cycle later. The testbench's figures are unchanged (520 cycles a line, 10,549 cycles of overhead at 8 passes).
+
+The third is in the configuration handshake (S3 in *Autofocus block: design review*). A reset asserted inside the window of a capture or acknowledge edge could tear the core's copy of the configuration or the ring's status copy. The core now passes a capture through four staging flops before it commits it, and the staging flops see both resets, and the ring's half of the handshake sees ``rst_n``, only through a sampled ``reset_sync``, which changes at clock edges. The toggles of both halves still clear at once, so that a reset while one clock is stopped still restarts both halves together. This costs about 45 flip-flops, and after a core reset ``img_tready`` rises one ``ring_clk`` period and four ``clk`` cycles later (about 100 ns). The timed test is ``scripts/reset_window``, a gate-level simulation of ``config_ring`` with the cells' SDF delays in which each reset falls across the capture and acknowledge edges.
