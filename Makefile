@@ -153,7 +153,7 @@ ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/$(TOP).toml --early $(BLOCK)/2_1_global.odb
 
-ci: ci-global ci-signoff
+ci: ci-global ci-signoff check-reset-window
 
 clean:
 	rm -rf $(TECH) $(SYNTH) $(BLOCK) $(STAMPS)
