@@ -6,7 +6,7 @@
 
 The picture is the legalized placement of the fourth release build, commit 756f5ea (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The fifth release build keeps that placement and tree. The floorplan with its power grid is in runs/floorplan.png, and the detailed router's remaining violations in runs/violations_release4.png and runs/violations_release5.png.
 
-**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). Two RTL changes followed freeze: the CORDIC runs one iteration a cycle, for routing (60,376 to 53,353 cells), and the phase output registers the end of a tile's last word before it reaches `ingest`, for timing. Both keep the phase words and the testbench figures (doc/plan.rst, RTL freeze).
+**Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). Three RTL changes followed freeze: the CORDIC runs one iteration a cycle, for routing (60,376 to 53,353 cells); the phase output registers the end of a tile's last word before it reaches `ingest`, for timing; and the configuration handshake passes each capture through four staging flops that sampled copies of both resets clear, so that a reset asserted inside a capture or acknowledge edge's window can no longer tear the core's configuration or the ring's status copy (commit 201f20f, runs/reset_handshake.rst). All three keep the phase words and the testbench figures. The last one moves `img_tready` after `rst_n` from the third to the seventh `clk` edge of the transfer, which now opens at the fourth `ring_clk` edge (doc/plan.rst, RTL freeze; doc/interface.rst, Reset behaviour at the ports).
 
 The latest complete sign-off is the fifth release build (runs/release5.rst): commit 85515cf, whose only change against the fourth release build is that the global route reserves 30% of met1 and met2, routed and taken through the final stage, the views, `signoff run` and the own checks. `signoff run` ends SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack and electrical are open, all on the pending list. Its figures are in `runs/signoff.csv`. Since then only the flow's repair path at global route, the route stage's handling of a repaired route (its iteration cap and antenna rounds), the ECO stage's antenna call, the patches at the turned line buffers' pin joints after the route (21a839f) and the npc.2 padding of `and2_0` in every legalizing stage (f765bea) have changed (commits d51e872 to f765bea); the last one also changes the placement. The frozen outline takes none of the first two, because its global route overflows, and the ECO stage was not run again. On that build's global route the changed stage writes the same DEF and route guides, and only its antenna report grew, from the trunk nets to every net (947). The release build was not run again. Hold is met in every mode and corner, and setup misses by 0.244 ns on four endpoints. Of the own checks, insertion delay (3.254 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance 12.9% to 37.7% off, slack 3.936 ns apart) and the margin rule (5 endpoints) fail.
 
@@ -31,6 +31,7 @@ The route is what keeps the block from sign-off. The full routes of the current 
 | global route | no overflow | 20,861 after 100 extra iterations with 30% of met1 and met2 reserved (open; 2,628 on 756f5ea with the lighter setting, 325 on the second release run) | fifth release build (85515cf) |
 | scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist, chain 7's falling-edge flop at 67 of 92 | `scripts/scan_shift`, fifth release build (85515cf) |
 | no control output unknown after reset | four-state simulation | passes on the synthesized and final netlists | `scripts/reset_sim`, fifth release build (85515cf) |
+| no register torn by a reset at the configuration handshake | the specification's reset rules | 0 of 6,479 timed trials fail (21, 40 and 20 trials fail in the three cases on the RTL before the change) | `scripts/reset_window` on 201f20f and on 88b8001's RTL, runs/reset_handshake.rst |
 | static IR drop | 3% per rail | 0.69% on vccd1, 0.72% on vssd1 at 155.4 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, fifth release build (85515cf) |
 | DRC, LVS, antennas | clean | fail: 34,420 router violations after eight iterations, 16 of 19 DRC rule items, 342 LVS shorts and 58,253 wires on SRAM met1, 871 antenna nets (open) | signoff `routing`, `drc`, `lvs`, `antenna`, runs/release5.rst |
 | timing on extracted parasitics | setup and hold met in every mode | setup -0.244 ns in func (4 endpoints, the worst on lane 2's write data), recovery -0.540 ns in func and -0.993 ns in shift and capture (one reset pin of `ingest`); hold met; clock slew 128 ps at tt, none over 150 ps (slack open, clocks met) | signoff `slack`, `clocks`, runs/release5.rst |
@@ -47,7 +48,7 @@ The route is what keeps the block from sign-off. The full routes of the current 
 | `tests/cases/` | case files written by `model/make_cases.py` |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, with a common file |
 | `flow/` | the flow library (technology set-up, synthesis, stages, layer RC and margin tables) and the block's own files in `flow/autofocus/` |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, insertion delay, RC correlation, margin rule) and the placement picture |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, timed reset window, insertion delay, RC correlation, margin rule) and the placement picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification (`plan.rst`), interface notes, floorplan, flow library, design review |
 | `runs/` | run table and run records |
@@ -60,9 +61,9 @@ Test command (what CI runs, through `.ci/run`):
 
     make ci
 
-This takes the flow through global placement with the scan chains stitched, which stops on a supply pin on no net, an unconstrained endpoint or a constraint that matches nothing. It then checks every mode's constraints on that database, holds it to the floorplan and scan targets (`scripts/check_floorplan`: utilization, outline, macro orientation, grid and overlaps, pin sides, routing layers, chains), runs `signoff run signoff/autofocus.toml --only lock,design,bench,coverage,mutants`, and `signoff run --early` on the globally placed database. Cells are not yet legalized there, so the check that no cell sits in a macro's halo is printed as not judged, and it is judged on the legalized database of `make place`, which also checks the power grid.
+This takes the flow through global placement with the scan chains stitched, which stops on a supply pin on no net, an unconstrained endpoint or a constraint that matches nothing. It then checks every mode's constraints on that database, holds it to the floorplan and scan targets (`scripts/check_floorplan`: utilization, outline, macro orientation, grid and overlaps, pin sides, routing layers, chains), runs `signoff run signoff/autofocus.toml --only lock,design,bench,coverage,mutants`, `signoff run --early` on the globally placed database, and `scripts/reset_window`, a timed simulation of `config_ring`'s own netlist with the cells' SDF delays in which each reset falls in 25 ps steps across the window of every edge of a transfer. Cells are not yet legalized there, so the check that no cell sits in a macro's halo is printed as not judged, and it is judged on the legalized database of `make place`, which also checks the power grid.
 
-Other targets: `make tech`, `make synth`, `make floorplan`, `make global`, `make place`, then `make cts groute route final views` (defined in `flow/stages.mk`). `make signoff` builds everything to the views, runs `signoff run signoff/autofocus.toml` and then the project's own checks (`own-checks`: insertion delay, RC correlation, margin rule, scan shift, four-state reset, floorplan targets), and fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`. `build/` holds every result and is rebuilt from the committed files.
+Other targets: `make tech`, `make synth`, `make floorplan`, `make global`, `make place`, then `make cts groute route final views` (defined in `flow/stages.mk`). `make signoff` builds everything to the views, runs `signoff run signoff/autofocus.toml` and then the project's own checks (`own-checks`: insertion delay, RC correlation, margin rule, scan shift, four-state reset, timed reset window, floorplan targets), and fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`. `build/` holds every result and is rebuilt from the committed files.
 
 Model and cases:
 
