@@ -687,3 +687,23 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 93 router violations after the round's four iterations (17 before it)
      - \-
      - larger_core.rst
+   * - timed reset-window simulation of ``config_ring`` (RTL of 88b8001 and of 201f20f)
+     - 88b8001 and 201f20f
+     - gate-level simulation with SDF delays
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - reset_handshake.rst
+   * - sixth release build (mended handshake), through the global route
+     - 201f20f
+     - global route; detailed route running
+     - -0.557 placed (ideal clocks); -0.399 after the tree; -2.915 at global route
+     - -4.249 placed; -3.717 after the tree; -8.780 at global route
+     - +0.034 after the tree
+     - 21,829
+     - 95,741 after the first detailed-route iteration, 50,176 after the fourth
+     - 479,630 (53,454 cells, synthesis)
+     - README.md

@@ -2,13 +2,13 @@
 
 `autofocus` is the eigenvector phase-gradient autofocus estimator of a synthetic aperture sonar imaging processor. It takes the range lines of an image tile on a 24-bit AXI4-Stream, centres and windows each line on its brightest sample, sums the lines' outer products into a 64x64 Hermitian covariance in four multiply-accumulate lanes, finds the dominant eigenvector by power iteration, carries it to the phase-history domain by a DFT and sends 64 phase-error words on a 16-bit AXI4-Stream. A configuration ring on its own clock sets window width, tile length and iteration count and reads status. The block is one flat level on sky130_fd_sc_hd with ten SRAM macros, at 80 MHz.
 
-![placement](runs/placement_release4.png)
+![placement](runs/placement_release6.png)
 
-The picture is the legalized placement of the fourth release build, commit 756f5ea (`scripts/unit_map`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The fifth release build keeps that placement and tree. The floorplan with its power grid is in runs/floorplan.png, and the detailed router's remaining violations in runs/violations_release4.png and runs/violations_release5.png.
+The picture is the placement after the clock tree of the sixth release build, commit 201f20f (`scripts/unit_map` on `3_cts.odb`): macros in grey, and every cell a dot in the colour of its unit (lanes 0 to 3 red, green, blue and purple, CORDIC orange). The fourth release build's placement, which the fifth kept, is in runs/placement_release4.png. The floorplan with its power grid is in runs/floorplan.png, and the detailed router's remaining violations in runs/violations_release4.png and runs/violations_release5.png.
 
 **Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). Three RTL changes followed freeze: the CORDIC runs one iteration a cycle, for routing (60,376 to 53,353 cells); the phase output registers the end of a tile's last word before it reaches `ingest`, for timing; and the configuration handshake passes each capture through four staging flops that sampled copies of both resets clear, so that a reset asserted inside a capture or acknowledge edge's window can no longer tear the core's configuration or the ring's status copy (commit 201f20f, runs/reset_handshake.rst). All three keep the phase words and the testbench figures. The last one moves `img_tready` after `rst_n` from the third to the seventh `clk` edge of the transfer, which now opens at the fourth `ring_clk` edge (doc/plan.rst, RTL freeze; doc/interface.rst, Reset behaviour at the ports).
 
-The latest complete sign-off is the fifth release build (runs/release5.rst): commit 85515cf, whose only change against the fourth release build is that the global route reserves 30% of met1 and met2, routed and taken through the final stage, the views, `signoff run` and the own checks. `signoff run` ends SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack and electrical are open, all on the pending list. Its figures are in `runs/signoff.csv`. Since then only the flow's repair path at global route, the route stage's handling of a repaired route (its iteration cap and antenna rounds), the ECO stage's antenna call, the patches at the turned line buffers' pin joints after the route (21a839f) and the npc.2 padding of `and2_0` in every legalizing stage (f765bea) have changed (commits d51e872 to f765bea); the last one also changes the placement. The frozen outline takes none of the first two, because its global route overflows, and the ECO stage was not run again. On that build's global route the changed stage writes the same DEF and route guides, and only its antenna report grew, from the trunk nets to every net (947). The release build was not run again. Hold is met in every mode and corner, and setup misses by 0.244 ns on four endpoints. Of the own checks, insertion delay (3.254 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance 12.9% to 37.7% off, slack 3.936 ns apart) and the margin rule (5 endpoints) fail.
+The sixth release build takes the mended RTL (201f20f) from a clean clone through the flow. Its synthesis, placement (-0.557 ns at ss with ideal clocks), clock tree (-0.399 ns setup, +0.034 ns hold) and global route (21,829 overflow) are in runs/runs.rst, and its detailed route and sign-off had not finished at this commit. The latest complete sign-off is the fifth release build (runs/release5.rst), whose RTL predates the mended handshake: commit 85515cf, whose only change against the fourth release build is that the global route reserves 30% of met1 and met2, routed and taken through the final stage, the views, `signoff run` and the own checks. `signoff run` ends SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack and electrical are open, all on the pending list. Its figures are in `runs/signoff.csv`. Since then only the flow's repair path at global route, the route stage's handling of a repaired route (its iteration cap and antenna rounds), the ECO stage's antenna call, the patches at the turned line buffers' pin joints after the route (21a839f) and the npc.2 padding of `and2_0` in every legalizing stage (f765bea) have changed (commits d51e872 to f765bea); the last one also changes the placement. The frozen outline takes none of the first two, because its global route overflows, and the ECO stage was not run again. On that build's global route the changed stage writes the same DEF and route guides, and only its antenna report grew, from the trunk nets to every net (947). The release build was not run again. Hold is met in every mode and corner, and setup misses by 0.244 ns on four endpoints. Of the own checks, insertion delay (3.254 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance 12.9% to 37.7% off, slack 3.936 ns apart) and the margin rule (5 endpoints) fail.
 
 The route is what keeps the block from sign-off. The full routes of the current floorplan end the flow's eight detailed-route iterations at 34,420 to 58,527 violations, mostly met1 and met2 shorts. On the third release build the routed wire fills 51% of the channels' tracks and 59% of met2 (runs/detailed_route.rst, section "Tracks against wire"). Reserving met1 and met2 in the global route gave the fewest violations and cut the timing misses from -3.993 to -0.244 ns, but its global route overflows by 20,861, and the router puts that overflow over the SRAMs, so the GDS carries more DRC markers and SRAM-edge faults than before (runs/release5.rst). Each lane is about 113,000 um2 after the tree, twice the plan's estimate, against about 95,000 um2 of channel 1 beside its bank column. A placement trial that gave each lane its own column routed worse (runs/detailed_route.rst, section "Gap fill and even columns"). Two probes then placed and routed the same netlist with the same scripts in larger cores (runs/larger_core.rst): 4.8% larger each way, at 33% utilization as the specification defines it, the flow's eight iterations end at 808 violations, and 9.5% larger, at 26%, at 328, against 34,420 in the frozen outline. In probe B's core the repaired route with the pin-joint patches left sign-off 17 router markers at two spots, 3 DRC markers and LVS shorts only at those markers (runs/larger_core.rst, section "Probe B through the final stage"). So the outline, fixed at 45%, is what the route misses. In it the lanes would have to lose roughly a third of their area, on the estimate that placeable area per cell is what counts, and the lane changes measured so far would take off about a tenth (runs/synthesis.rst, section "Area of one lane"). The choice between a larger outline and a smaller lane architecture is a change to the specification or to the plan, and neither has been made. Repair on routed lengths and antenna repair are skipped because the global route overflows, and the ECO stage cannot mend such a route (runs/eco.rst).
 
