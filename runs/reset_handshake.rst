@@ -15,13 +15,13 @@ Timed test
 
 ``config_core`` must be whole (the old word or the new one), ``config_valid`` must be 1 after every edge at which ``config_load`` was high, the defaults must arrive whole, and the status read back must be one of the legal copies.
 
-============================  ======================  ======================
-Case                          RTL of 88b8001          RTL of 201f20f
-============================  ======================  ======================
-1, ring reset at a capture    21 of 2,527 trials fail  0 of 2,387
-2, first capture after rst_n  40 of 2,527 trials fail  0 of 2,387
-3, core reset at status load  20 of 1,444 trials fail  0 of 1,705
-============================  ======================  ======================
+==============================  =========================  ==============
+Case                            RTL of 88b8001             RTL of 201f20f
+==============================  =========================  ==============
+1, ring reset at a capture      21 of 2,527 trials fail    0 of 2,387
+2, first capture after rst_n    40 of 2,527 trials fail    0 of 2,387
+3, core reset at status load    20 of 1,444 trials fail    0 of 1,705
+==============================  =========================  ==============
 
 On the old RTL the failing offsets were -6.150 to -5.650 ns at the capture edge in case 1 (``config_core`` 3d43f, tile length 0x50, against 2103f or 1c400), -6.300 to -5.325 ns in case 2 (the word with ``config_valid`` 0, or ``config_valid`` still 0 after ``config_load``), and -3.550 to -3.075 ns before the status load in case 3 (3fff, a bit mix of 0f35 and 30ca). The netlist is unplaced and unbuffered, so its reset paths (0.40 to 6.23 ns on 201f20f) are longer than the placed block's, and the sweep window is taken from OpenSTA on the same netlist.
 

@@ -697,13 +697,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - \-
      - \-
      - reset_handshake.rst
-   * - sixth release build (mended handshake), through the global route
-     - 201f20f
-     - global route; detailed route running
-     - -0.557 placed (ideal clocks); -0.399 after the tree; -2.915 at global route
-     - -4.249 placed; -3.717 after the tree; -8.780 at global route
-     - +0.034 after the tree
+   * - sixth release build (mended handshake), routed and signed off
+     - 201f20f (clean clone; sign-off with the testbench of 1878c80)
+     - GDS and signoff run (22 checks pass, SIGNOFF FAIL on clocks)
+     - -3.525 (func, extracted); -0.557 placed, -0.399 after the tree, -2.915 at global route
+     - -23.782 (final, ss)
+     - met in every mode and corner (+0.025, sign-off)
      - 21,829
-     - 95,741 after the first detailed-route iteration, 50,176 after the fourth
-     - 479,630 (53,454 cells, synthesis)
-     - README.md
+     - 38,355 router violations (146,532 after iteration 0)
+     - 660,308 (signoff; 479,630 and 53,454 cells at synthesis)
+     - release6.rst

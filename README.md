@@ -8,7 +8,7 @@ The picture is the placement after the clock tree of the sixth release build, co
 
 **Status: not signed off.** The RTL is frozen and the outline fixed (core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um). Three RTL changes followed freeze: the CORDIC runs one iteration a cycle, for routing (60,376 to 53,353 cells); the phase output registers the end of a tile's last word before it reaches `ingest`, for timing; and the configuration handshake passes each capture through four staging flops that sampled copies of both resets clear, so that a reset asserted inside a capture or acknowledge edge's window can no longer tear the core's configuration or the ring's status copy (commit 201f20f, runs/reset_handshake.rst). All three keep the phase words and the testbench figures. The last one moves `img_tready` after `rst_n` from the third to the seventh `clk` edge of the transfer, which now opens at the fourth `ring_clk` edge (doc/plan.rst, RTL freeze; doc/interface.rst, Reset behaviour at the ports).
 
-The sixth release build takes the mended RTL (201f20f) from a clean clone through the flow. Its synthesis, placement (-0.557 ns at ss with ideal clocks), clock tree (-0.399 ns setup, +0.034 ns hold) and global route (21,829 overflow) are in runs/runs.rst, and its detailed route and sign-off had not finished at this commit. The latest complete sign-off is the fifth release build (runs/release5.rst), whose RTL predates the mended handshake: commit 85515cf, whose only change against the fourth release build is that the global route reserves 30% of met1 and met2, routed and taken through the final stage, the views, `signoff run` and the own checks. `signoff run` ends SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack and electrical are open, all on the pending list. Its figures are in `runs/signoff.csv`. Since then only the flow's repair path at global route, the route stage's handling of a repaired route (its iteration cap and antenna rounds), the ECO stage's antenna call, the patches at the turned line buffers' pin joints after the route (21a839f) and the npc.2 padding of `and2_0` in every legalizing stage (f765bea) have changed (commits d51e872 to f765bea); the last one also changes the placement. The frozen outline takes none of the first two, because its global route overflows, and the ECO stage was not run again. On that build's global route the changed stage writes the same DEF and route guides, and only its antenna report grew, from the trunk nets to every net (947). The release build was not run again. Hold is met in every mode and corner, and setup misses by 0.244 ns on four endpoints. Of the own checks, insertion delay (3.254 ns), scan shift through all eight chains, the four-state reset and the floorplan check pass, while RC correlation (capacitance 12.9% to 37.7% off, slack 3.936 ns apart) and the margin rule (5 endpoints) fail.
+The latest complete sign-off is the sixth release build (runs/release6.rst): a clean clone of commit 201f20f, the mended handshake with the route stage's pin-joint patches and the `and2_0` padding, taken through every stage, the views, `signoff run` and the own checks, with the testbench of 1878c80. `signoff run` ends SIGNOFF FAIL: 22 checks pass, the RTL checks among them; routing, antenna, drc, lvs, slack and electrical are open and on the pending list; and the clock check fails on clock slew at tt (162 ps on 17 pins of one leaf net in channel 1, over the 150 ps limit), which passed on the fifth release build's tree and is now on the pending list too. Its figures are in `runs/signoff.csv`. The placement that followed the RTL change is worse than the fourth release build's, which the fifth kept: setup after extraction is -3.525 ns on 57 endpoints against -0.244 ns on 4, the worst on lane 2's write data behind a detoured net, and the router ends at 38,355 violations against 34,420. The m4.1 and npc.2 faults of the fifth release build's GDS are gone. No ECO round was run, since the ECO stage cannot mend a route with that many open violations (runs/eco.rst).
 
 The route is what keeps the block from sign-off. The full routes of the current floorplan end the flow's eight detailed-route iterations at 34,420 to 58,527 violations, mostly met1 and met2 shorts. On the third release build the routed wire fills 51% of the channels' tracks and 59% of met2 (runs/detailed_route.rst, section "Tracks against wire"). Reserving met1 and met2 in the global route gave the fewest violations and cut the timing misses from -3.993 to -0.244 ns, but its global route overflows by 20,861, and the router puts that overflow over the SRAMs, so the GDS carries more DRC markers and SRAM-edge faults than before (runs/release5.rst). Each lane is about 113,000 um2 after the tree, twice the plan's estimate, against about 95,000 um2 of channel 1 beside its bank column. A placement trial that gave each lane its own column routed worse (runs/detailed_route.rst, section "Gap fill and even columns"). Two probes then placed and routed the same netlist with the same scripts in larger cores (runs/larger_core.rst): 4.8% larger each way, at 33% utilization as the specification defines it, the flow's eight iterations end at 808 violations, and 9.5% larger, at 26%, at 328, against 34,420 in the frozen outline. In probe B's core the repaired route with the pin-joint patches left sign-off 17 router markers at two spots, 3 DRC markers and LVS shorts only at those markers (runs/larger_core.rst, section "Probe B through the final stage"). So the outline, fixed at 45%, is what the route misses. In it the lanes would have to lose roughly a third of their area, on the estimate that placeable area per cell is what counts, and the lane changes measured so far would take off about a tenth (runs/synthesis.rst, section "Area of one lane"). The choice between a larger outline and a smaller lane architecture is a change to the specification or to the plan, and neither has been made. Repair on routed lengths and antenna repair are skipped because the global route overflows, and the ECO stage cannot mend such a route (runs/eco.rst).
 
@@ -16,27 +16,27 @@ The route is what keeps the block from sign-off. The full routes of the current 
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff, fifth release build (85515cf) |
-| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | signoff figures, fifth release build (85515cf) |
-| testbench on RTL and final netlist | 12 runs pass | pass (`bench`, `gatesim`) | signoff, fifth release build (85515cf) |
-| coverage of lines and branches | 90% | 99.6% of lines, 99.6% of branches | signoff `coverage`, fifth release build (85515cf) |
-| mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 (runs/mutants.rst) | signoff `mutants`, fifth release build (85515cf) |
-| cells | about 38,000 (estimate) | 53,353 cells, 479,933 um2 at four lanes (60,376 and 537,697 um2 at freeze; signoff `size` passes against the locked 76,000) | synthesis, second release run (078b259) |
+| line throughput, `bench_line_cycles` | at most 546 cycles | 520 | signoff, sixth release build (201f20f) |
+| per-tile overhead at 8 passes | stated in the plan | 10,549 cycles (1,061 + 1,186 N) | signoff figures, sixth release build (201f20f) |
+| testbench on RTL and final netlist | 12 runs pass | pass (`bench`, `gatesim`) | signoff, sixth release build (201f20f) |
+| coverage of lines and branches | 90% | 99.6% of lines, 99.6% of branches | signoff `coverage`, sixth release build (201f20f) |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 (runs/mutants.rst) | signoff `mutants`, sixth release build (201f20f) |
+| cells | about 38,000 (estimate) | 53,454 cells, 479,630 um2 at four lanes (60,376 and 537,697 um2 at freeze; signoff `size` passes against the locked 76,000) | synthesis, sixth release build (201f20f) |
 | starting utilization | 45% | 45.03% at freeze; the current netlist fills 40.19% of the frozen outline | floorplan (9913bdd), `scripts/check_floorplan` (1fb41d5) |
 | outline | 1.5 wide to 1 tall, fixed at RTL freeze | core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um | floorplan (9913bdd), doc/floorplan.rst |
-| supply grid | every macro on vccd1 and vssd1 | pass (`grid`, `macros`) | signoff, fifth release build (85515cf) |
-| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.120 ns (ideal clocks); after the tree +0.277 ns setup and +0.034 ns hold; at global route +0.101 ns setup and +0.020 ns hold; extracted -0.244 ns on 4 endpoints, the worst behind wire repeaters | fifth release build (85515cf), runs/release5.rst (placement and tree of 756f5ea, runs/release4.rst, runs/clock_tree.rst) |
-| clock insertion delay | at most 3.5 ns | 2.776 to 3.254 ns extracted, worst macro clock pin 3.201 ns (met) | `scripts/insertion_delay.tcl`, fifth release build (85515cf) |
-| registers on port paths | within 500 ps of the mean arrival (3% of the period with macros) | 0.055 ns at ss in func, none over (met) | signoff `clocks`, fifth release build (85515cf) |
-| global route | no overflow | 20,861 after 100 extra iterations with 30% of met1 and met2 reserved (open; 2,628 on 756f5ea with the lighter setting, 325 on the second release run) | fifth release build (85515cf) |
+| supply grid | every macro on vccd1 and vssd1 | pass (`grid`, `macros`) | signoff, sixth release build (201f20f) |
+| core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.557 ns (ideal clocks); after the tree -0.399 ns setup (CORDIC queue) and +0.034 ns hold; at global route -2.915 ns; extracted -3.525 ns on 57 endpoints, the worst on lane 2's write data behind a detoured net | sixth release build (201f20f), runs/release6.rst |
+| clock insertion delay | at most 3.5 ns | 2.762 to 3.219 ns extracted, worst macro clock pin 3.103 ns (met) | `scripts/insertion_delay.tcl`, sixth release build (201f20f) |
+| registers on port paths | within 500 ps of the mean arrival (3% of the period with macros) | 0.156 ns at ss in func, none over (met); clock slew 162 ps at tt on 17 pins of one leaf net, over the 150 ps limit (fail) | signoff `clocks`, sixth release build (201f20f) |
+| global route | no overflow | 21,829 after 100 extra iterations with 30% of met1 and met2 reserved (open; 20,861 on the fifth release build, 2,628 on 756f5ea with the lighter setting, 325 on the second release run) | sixth release build (201f20f) |
 | scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist, chain 7's falling-edge flop at 67 of 92 | `scripts/scan_shift`, fifth release build (85515cf) |
 | no control output unknown after reset | four-state simulation | passes on the synthesized and final netlists | `scripts/reset_sim`, fifth release build (85515cf) |
 | no register torn by a reset at the configuration handshake | the specification's reset rules | 0 of 6,479 timed trials fail (21, 40 and 20 trials fail in the three cases on the RTL before the change) | `scripts/reset_window` on 201f20f and on 88b8001's RTL, runs/reset_handshake.rst |
-| static IR drop | 3% per rail | 0.69% on vccd1, 0.72% on vssd1 at 155.4 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, fifth release build (85515cf) |
-| DRC, LVS, antennas | clean | fail: 34,420 router violations after eight iterations, 16 of 19 DRC rule items, 342 LVS shorts and 58,253 wires on SRAM met1, 871 antenna nets (open) | signoff `routing`, `drc`, `lvs`, `antenna`, runs/release5.rst |
-| timing on extracted parasitics | setup and hold met in every mode | setup -0.244 ns in func (4 endpoints, the worst on lane 2's write data), recovery -0.540 ns in func and -0.993 ns in shift and capture (one reset pin of `ingest`); hold met; clock slew 128 ps at tt, none over 150 ps (slack open, clocks met) | signoff `slack`, `clocks`, runs/release5.rst |
-| requirement 4 | global-route capacitance within 10% and slack within 500 ps of extraction | capacitance +12.9% to +37.7% off, because the overflowing global route's wire is 40% longer than the routed wire (open; within 4.4% on 756f5ea's route); slack up to 3.936 ns apart on detoured nets (open) | `scripts/rc_correlation.tcl`, fifth release build (85515cf) |
-| requirement 5 | no endpoint that met its margin after the tree fails at sign-off | 5 endpoints lost on the unrepaired route (open; 40 on 756f5ea) | `scripts/margin_check.tcl`, fifth release build (85515cf) |
+| static IR drop | 3% per rail | 0.68% worst rail at 156.1 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, sixth release build (201f20f) |
+| DRC, LVS, antennas | clean | fail: 38,355 router violations after eight iterations, 16 of 19 DRC rule items (no m4.1 or npc.2), 388 LVS shorts and 61,050 wires on SRAM met1, 919 antenna nets (open) | signoff `routing`, `drc`, `lvs`, `antenna`, runs/release6.rst |
+| timing on extracted parasitics | setup and hold met in every mode | setup -3.525 ns in func (57 endpoints), recovery met, hold met (+0.025 ns); 802 pins over slew and 168 over capacitance at ss behind detoured nets (slack and electrical open) | signoff `slack`, `electrical`, runs/release6.rst |
+| requirement 4 | global-route capacitance within 10% and slack within 500 ps of extraction | capacitance +13.7% to +40.8% off, because the overflowing global route's wire is longer than the routed wire (open; within 4.4% on 756f5ea's route); slack up to 1.074 ns apart (open) | `scripts/rc_correlation.tcl`, sixth release build (201f20f) |
+| requirement 5 | no endpoint that met its margin after the tree fails at sign-off | 25 endpoints lost on the unrepaired route (open; 5 on the fifth release build, 40 on 756f5ea) | `scripts/margin_check.tcl`, sixth release build (201f20f) |
 
 ## Layout of the repository
 
