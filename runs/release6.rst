@@ -20,7 +20,7 @@ Result
    rc_correlation: 200 worst endpoints compared, largest difference +1.074 ns (estimate minus extracted), limit 0.50 ns
    margin_check: 57 endpoints fail when extracted, largest post-CTS slack among them 3.454 ns, largest loss from CTS to extraction 7.060 ns
 
-Insertion delay passes, and RC correlation (capacitance +13.7 to +40.8% on met1 to met4) and the margin rule (25 endpoints) fail, as on the fifth release build's overflowing route. The RTL checks pass on the mended RTL: bench 12 of 12 on RTL, gatesim on the synthesized and final netlists, coverage, mutants (26 of 30, 17 of 20), equiv, rtl and crossings with the rewritten reset entry. The run ends SIGNOFF FAIL, because the clock check, which passed on the fifth release build, now fails on clock slew at tt. The other misses are on the pending list, with this build's figures.
+Insertion delay, scan shift through all eight chains, the four-state reset on both netlists, the timed reset window and the floorplan targets pass, and RC correlation (capacitance +13.7 to +40.8% on met1 to met4) and the margin rule (25 endpoints) fail, as on the fifth release build's overflowing route. The RTL checks pass on the mended RTL: bench 12 of 12 on RTL, gatesim on the synthesized and final netlists, coverage, mutants (26 of 30, 17 of 20), equiv, rtl and crossings with the rewritten reset entry. The run ends SIGNOFF FAIL, because the clock check, which passed on the fifth release build, now fails on clock slew at tt. The other misses are on the pending list, with this build's figures.
 
 ======================================  ==========================  ==========================
 Figure                                  fifth release (85515cf)     this run (201f20f)

@@ -22,15 +22,15 @@ The route is what keeps the block from sign-off. The full routes of the current 
 | coverage of lines and branches | 90% | 99.6% of lines, 99.6% of branches | signoff `coverage`, sixth release build (201f20f) |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 (runs/mutants.rst) | signoff `mutants`, sixth release build (201f20f) |
 | cells | about 38,000 (estimate) | 53,454 cells, 479,630 um2 at four lanes (60,376 and 537,697 um2 at freeze; signoff `size` passes against the locked 76,000) | synthesis, sixth release build (201f20f) |
-| starting utilization | 45% | 45.03% at freeze; the current netlist fills 40.19% of the frozen outline | floorplan (9913bdd), `scripts/check_floorplan` (1fb41d5) |
+| starting utilization | 45% | 45.03% at freeze; the current netlist fills 40.17% of the frozen outline | floorplan (9913bdd), `scripts/check_floorplan` on the sixth release build (201f20f) |
 | outline | 1.5 wide to 1 tall, fixed at RTL freeze | core 2530.00 x 1686.40 um, die 2550.24 x 1708.16 um | floorplan (9913bdd), doc/floorplan.rst |
 | supply grid | every macro on vccd1 and vssd1 | pass (`grid`, `macros`) | signoff, sixth release build (201f20f) |
 | core clock at ss, 1.60 V, 100 C with OCV | 12.5 ns; placement goal WNS -0.625 ns | placed -0.557 ns (ideal clocks); after the tree -0.399 ns setup (CORDIC queue) and +0.034 ns hold; at global route -2.915 ns; extracted -3.525 ns on 57 endpoints, the worst on lane 2's write data behind a detoured net | sixth release build (201f20f), runs/release6.rst |
 | clock insertion delay | at most 3.5 ns | 2.762 to 3.219 ns extracted, worst macro clock pin 3.103 ns (met) | `scripts/insertion_delay.tcl`, sixth release build (201f20f) |
 | registers on port paths | within 500 ps of the mean arrival (3% of the period with macros) | 0.156 ns at ss in func, none over (met); clock slew 162 ps at tt on 17 pins of one leaf net, over the 150 ps limit (fail) | signoff `clocks`, sixth release build (201f20f) |
 | global route | no overflow | 21,829 after 100 extra iterations with 30% of met1 and met2 reserved (open; 20,861 on the fifth release build, 2,628 on 756f5ea with the lighter setting, 325 on the second release run) | sixth release build (201f20f) |
-| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist, chain 7's falling-edge flop at 67 of 92 | `scripts/scan_shift`, fifth release build (85515cf) |
-| no control output unknown after reset | four-state simulation | passes on the synthesized and final netlists | `scripts/reset_sim`, fifth release build (85515cf) |
+| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist, chain 7's falling-edge flop at 33 of 93 | `scripts/scan_shift`, sixth release build (201f20f) |
+| no control output unknown after reset | four-state simulation | passes on the synthesized and final netlists | `scripts/reset_sim`, sixth release build (201f20f) |
 | no register torn by a reset at the configuration handshake | the specification's reset rules | 0 of 6,479 timed trials fail (21, 40 and 20 trials fail in the three cases on the RTL before the change) | `scripts/reset_window` on 201f20f and on 88b8001's RTL, runs/reset_handshake.rst |
 | static IR drop | 3% per rail | 0.68% worst rail at 156.1 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, sixth release build (201f20f) |
 | DRC, LVS, antennas | clean | fail: 38,355 router violations after eight iterations, 16 of 19 DRC rule items (no m4.1 or npc.2), 388 LVS shorts and 61,050 wires on SRAM met1, 919 antenna nets (open) | signoff `routing`, `drc`, `lvs`, `antenna`, runs/release6.rst |
