@@ -29,7 +29,7 @@ The route is what keeps the block from sign-off. The full routes of the current 
 | clock insertion delay | at most 3.5 ns | 2.762 to 3.219 ns extracted, worst macro clock pin 3.103 ns (met) | `scripts/insertion_delay.tcl`, sixth release build (201f20f) |
 | registers on port paths | within 500 ps of the mean arrival (3% of the period with macros) | 0.156 ns at ss in func, none over (met); clock slew 162 ps at tt on 17 pins of one leaf net, over the 150 ps limit (fail) | signoff `clocks`, sixth release build (201f20f) |
 | global route | no overflow | 21,829 after 100 extra iterations with 30% of met1 and met2 reserved (open; 20,861 on the fifth release build, 2,628 on 756f5ea with the lighter setting, 325 on the second release run) | sixth release build (201f20f) |
-| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist, chain 7's falling-edge flop at 33 of 93 | `scripts/scan_shift`, sixth release build (201f20f) |
+| scan shift through every chain | full scan, 8 chains | 8 of 8 chains pass on the final netlist, chain 7's falling-edge flop at position 32 of 93, counted from 0 | `scripts/scan_shift`, sixth release build (201f20f) |
 | no control output unknown after reset | four-state simulation | passes on the synthesized and final netlists | `scripts/reset_sim`, sixth release build (201f20f) |
 | no register torn by a reset at the configuration handshake | the specification's reset rules | 0 of 6,479 timed trials fail (21, 40 and 20 trials fail in the three cases on the RTL before the change) | `scripts/reset_window` on 201f20f and on 88b8001's RTL, runs/reset_handshake.rst |
 | static IR drop | 3% per rail | 0.68% worst rail at 156.1 mW (SRAMs at 4 mW each, an estimate) | signoff `ir`, sixth release build (201f20f) |
