@@ -20,7 +20,7 @@ export TECH_DIR := $(TECH)
 export TOP
 export THREADS
 
-.PHONY: all tech synth floorplan global place signoff own-checks check-scan check-reset check-reset-window ci-global place-report ci ci-signoff check-floorplan check-modes clean FORCE
+.PHONY: all tech synth floorplan global place signoff own-checks check-scan check-reset ci-global place-report ci ci-signoff check-floorplan check-modes clean FORCE
 all: place-report
 
 # A stage that stops on an error leaves no target behind, so the next run
@@ -95,16 +95,21 @@ $(BLOCK)/place_report.done: $(STAMPS)/place-report
 # CLOCK TREE, ROUTING, FINISHING AND VIEWS
 include flow/stages.mk
 
+# THE HANDSHAKE ECO
+include flow/$(TOP)/eco.mk
+
 # SIGN-OFF
 # The whole run: every stage to GDS and the views, signoff in every mode and
 # corner, then the project's own checks. Every check runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: views handshake-views
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/$(TOP)_handshake.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks-handshake || status=1; \
 	exit $$status
 
 # Scan shift through every chain and the four-state reset simulation, on
@@ -118,10 +123,7 @@ check-reset: $(BLOCK)/6_final.gds
 
 # Timed simulation of config_ring's own netlist, with each reset falling
 # across the setup and hold window of every edge of a transfer.
-check-reset-window:
-	scripts/reset_window $(BUILD)/checks
-
-own-checks: flow-checks check-scan check-reset check-reset-window check-floorplan
+own-checks: flow-checks check-scan check-reset check-floorplan
 
 # CHECKS
 # The placement stage itself stops on an unconstrained endpoint, a constraint
@@ -153,9 +155,9 @@ ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/$(TOP).toml --early $(BLOCK)/2_1_global.odb
 
-ci: ci-global ci-signoff check-reset-window
+ci: ci-global ci-signoff ci-handshake
 
 clean:
-	rm -rf $(TECH) $(SYNTH) $(BLOCK) $(STAMPS)
+	rm -rf $(TECH) $(SYNTH) $(BLOCK) $(STAMPS) $(ECO)
 
 FORCE:

@@ -59,8 +59,8 @@ set_output_delay {*}$ring_reference -max 22.5 [get_ports ring_dout]
 set_output_delay {*}$ring_reference -min 0.0 [get_ports ring_dout]
 
 # RESETS
-# Both resets reach the flops through reset_sync, which releases at a clock
-# edge, and in test_mode they reach the flops directly. The bound keeps the release
+# Both resets assert asynchronously and are released through reset_sync, and
+# in test_mode they reach the flops directly. The bound keeps the release
 # within one core cycle. Hold is not checked because the input is not clocked.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

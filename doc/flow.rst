@@ -42,11 +42,11 @@ Stages
    * - ``groute``
      - ``flow/groute.tcl``, ``groute_repair.tcl``, ``groute_settings.tcl``
      - ``4_1_groute.odb``, ``4_groute.odb``
-     - global route, clock trunk first; then, in a new session, repair on routed lengths when the overflow is under 500, and the stage's reports
+     - global route, clock trunk first; then, in a new session, repair on routed lengths and antenna diodes when it does not overflow, and the stage's reports
    * - ``route``
-     - ``flow/droute.tcl``, ``flow/pin_joints.tcl``
+     - ``flow/droute.tcl``
      - ``5_route.odb``
-     - detailed route; up to three antenna rounds on a repaired route; patches at macro pin joints
+     - detailed route; an antenna round when it is clean
    * - ``final``
      - ``flow/finish.tcl``, ``flow/stream.py``
      - ``6_final.odb``, ``6_final.gds``
@@ -59,6 +59,14 @@ Stages
      - ``flow/autofocus/eco.tcl``
      - ``7_eco.odb``, ``7_eco.gds``
      - timing ECO round on the finished block
+   * - ``handshake``
+     - ``flow/autofocus/eco.mk``, ``flow/eco_match.py``, ``flow/autofocus/eco_handshake.tcl``
+     - ``7_handshake.odb``, ``7_handshake.gds``
+     - the configuration handshake change as a functional ECO on ``6_final.odb``
+   * - ``handshake-views``
+     - ``flow/views.tcl``
+     - ``views_7_handshake/``
+     - hand-off views of the changed block
 
 The databases sit in ``build/autofocus/``, and each stage also writes its netlist and reports (``<stage>.corners.rpt``, ``<stage>.clock.rpt``, ``<stage>.timing.rpt``) beside them. ``flow/common.tcl`` loads a stage (database, both corners, layer RC table, functional SDC) and saves it, and ``flow/stages.tcl`` holds what the stages after placement share: tree and slack reports, extraction and GDS streaming.
 
@@ -150,14 +158,13 @@ Repair and routing
 * ``scan_en`` and ``test_mode`` are constants in ``func``, the mode that the flow repairs in, so every electrical repair (``repair_electrical`` in ``flow/common.tcl``) runs a second pass with both free. Without it the first buffers of the ``scan_en`` tree had 13 ns of input slew at sign-off.
 * Setup repair uses the ``place`` list and the stage's margin, and hold repair the ``hold`` list with a margin of 50 ps at the fast corner. Every repair sees both corners.
 * Setup repair at placement sizes cells, swaps pins and clones gates, but does not rebuffer. Rebuffering strung about 40 ``buf_1`` cells along one carry path at a single spot, and legalization spread them into a path 7 ns longer than the one that it had repaired.
-* ``conb_1`` and ``and2_0`` get one site of padding on each side before each legalization (``pad_npc_cells``), because they break npc.2 beside some cells. All five npc.2 markers of the fifth release build's and probe B's GDS sit at an ``and2_0`` edge, beside ``buf_1``, ``a311oi_1`` and ``a222oi_1``.
+* ``conb_1`` gets one site of padding on each side before each legalization, because it breaks npc.2 beside some cells. ``and2_0`` does too: all five npc.2 markers of the fifth release build's and probe B's GDS sit at an ``and2_0`` edge, beside ``buf_1``, ``a311oi_1`` and ``a222oi_1``. The frozen stages pad only ``conb_1``, as they did when the frozen block was built, and the ECO stages pad both.
 * The nets typed ``CLOCK`` are routed first and alone, globally and in detail, while every other net's pins are taken off their nets. The global route of the signals then leaves their wires as they are. Routed together with the signals, the trunk detoured round the congested gap above the ``clk`` pin. The tree stage types every ``clk`` net that drives a clock buffer or gate, from the trunk down to the nets above the leaves, and leaves the leaf nets to the signal route.
 * Global routing runs on met1 to met4, clocks on met3 and met4, with capacity reductions of 30% on met1 and met2 and 5% on met3, and 100 extra iterations. Of five settings probed on one tree this one left the detailed router the fewest violations, although its global route overflows more, and it sends nets over the macros where the route overflows (runs/detailed_route.rst, section "Adjustment probes"). The reductions are set in the global-route stage, because the placer reads them too and would inflate the cells.
-* The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths runs only when the overflow is under 500 (``repair_overflow_limit`` in ``flow/groute_settings.tcl``), because each of its changes re-routes with the rip-up iterations. An incremental route after a repair that changed nothing had not ended after 22 minutes on an overflowing route.
-* Repair legalizes only new and resized cells, with the others locked, which keeps the clock sinks under the trunk wires. A trunk net with a pin on a cell that did move loses its wire to the detailed router.
-* Antennas are checked at global route but not repaired there. The repair's incremental route of the nets with new diodes moved about 2,500 nets from met3 and met4 down to met1 and raised the detailed router's first count by half (runs/larger_core.rst, section "Antenna repair at global route"). The trunk wires are detached for the check, since with them in place it takes the whole block for detail-routed (GRT-0121) and covers only the wired nets.
-* A route that was not repaired stops after 8 detailed-routing iterations. A repaired route stops after 16 iterations, because on the larger probe the count stood near 150 from the sixteenth iteration to the 39th and more iterations took over an hour (runs/larger_core.rst), and then gets up to three antenna rounds: diodes with a ratio margin of 10% on the nets that break the rule, by ``repair_antennas_in_place`` in ``flow/antenna.tcl``, which locks every cell and turns back each cell that the repair flipped in place, and another detailed route. On an overflowing route the repair's incremental route searched the nets near every congested gcell for over an hour, so there the antennas stay open.
-* The turned line buffers' met4 pins lie across met4's direction, and their met3 pins across met3's. The router reaches such a pin with a wire along the macro's edge, which overlaps the pin by less than the layer's width (``NS Metal``), cannot mend it in later iterations, and leaves an ``m4.1`` width fault in the GDS. After the last detailed route ``patch_pin_joints`` in ``flow/pin_joints.tcl`` reads the router's report and adds a patch as wide as the wire and as long as the pin at each such joint, and the router's checker then runs again over the patched area (``5_route.joints.rpt``). Placing the macros on other track offsets and blocking met4 along their edges did not remove the markers (runs/detailed_route.rst, section "Pin joints at the turned line buffers"). The ECO stage patches its own route the same way.
+* The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths and antenna repair run only on a route without overflow: each of their changes re-routes with the rip-up iterations. On an overflowing route antenna repair ran for over an hour in the router's search for nets near congested gcells, and an incremental route after a repair that changed nothing had not ended after 22 minutes.
+* With overflow left, detailed routing on met1 to met4 stops after 8 iterations. Antenna diodes are inserted after detailed routing with a ratio margin of 10%, followed by one more route, only when the route is clean.
+* The turned line buffers' met4 pins lie across met4's direction, and their met3 pins across met3's. The router reaches such a pin with a wire along the macro's edge, which overlaps the pin by less than the layer's width (``NS Metal``), cannot mend it in later iterations, and leaves an ``m4.1`` width fault in the GDS. ``patch_pin_joints`` in ``flow/pin_joints.tcl`` reads the router's report and adds a patch as wide as the wire and as long as the pin at each such joint, and the router's checker then runs again over the patched area. Placing the macros on other track offsets and blocking met4 along their edges did not remove the markers (runs/detailed_route.rst, section "Pin joints at the turned line buffers"). The frozen route stage has no patches, and both ECO stages apply them after their own route.
+* The repair path for a route that nearly fits was reworked on the larger-core probes (runs/larger_core.rst): repair that legalizes only new and resized cells, antennas checked at global route and repaired in up to three rounds after a detailed route of up to 16 iterations, with every cell locked (``flow/antenna.tcl``). The frozen outline's route overflows, so that path never ran on the frozen block, and its scripts were returned to the form that built the frozen block, so that make rebuilds that database. The reworked ``groute_repair.tcl``, ``groute_settings.tcl`` and ``droute.tcl`` run at commit 201f20f, and ``flow/antenna.tcl`` is still used by the timing ECO stage.
 
 Finishing and views
 ===================
@@ -189,7 +196,26 @@ ECO
 
 ``flow/autofocus/eco.tcl`` is one timing ECO round on ``6_final.odb``. It reads sign-off's own parasitics where they exist (``build/signoff/autofocus/parasitics/``, one file a corner), removes the fill, repairs setup, hold and electrical misses, legalizes only new and resized cells, destroys the wires of every net whose pins moved or changed and routes those nets again. It then fills, extracts and streams ``7_eco.gds``.
 
-A detailed route that starts from existing wires in a new session can stop with ``DRT-1231`` at a pin that reaches a little way across the edge of one of the router's first-iteration workers, whose access points all lie in the next worker. On probe B's routed block a ``config_ring`` reset pin did so whenever the router was started again, and with that pin's net routed from its guide the route ran (runs/larger_core.rst). The ECO stage therefore writes such a pin to ``7_eco.release`` and ends with code 3, and make runs it again, up to five times, with the nets of the listed pins routed from their guides. A second router call in the same session is no way round, because it starts from the first call's wires as well.
+Functional ECO
+--------------
+
+A logic change to the frozen block is made on its routed database, so that every cell and wire that the change does not need stays as it was. The frozen RTL and testbench stay in ``rtl/`` and ``tb/``, and the change is a patch in ``eco/`` that make applies to a copy in ``build/eco/src/`` (``flow/autofocus/eco.mk``). The copy is synthesized with the same script into ``build/eco/synth/``.
+
+No tool here computes a functional patch, so ``flow/eco_match.py`` matches the changed unit's cells between the two syntheses. Registers keep their names through synthesis and match by name and type. A gate matches a gate of the same type whose input nets are the images of its own, pin by pin, and its output net then takes the other's as its image, until nothing more matches. The nets that join the unit to the rest of the block match by name. What is left is the change list: cells to remove, cells to add with each pin's net, and pins of kept cells that move to another net. Each old net is found in the layout through one of its pins in the unit, the driver first.
+
+``flow/autofocus/eco_handshake.tcl`` applies the list to ``6_final.odb``:
+
+* A removed scan flop's chain link is closed over it, and repair buffers that the removed cells leave without loads go as well.
+* New flops become their scan twins, and each takes the clock leaf of the nearest kept flop of its clock and edge. A leaf that would gain more than four sinks gives its new sinks a leaf buffer of their own, a copy of its driver on the same parent net.
+* New cells start at the mean place of their neighbours and are legalized with every other cell locked, ``conb_1`` and ``and2_0`` padded.
+* Each new flop enters the chain ahead of the nearest kept flop of its clock and edge, so no chain ends on a new flop, and the stage writes the chains that it traced from each ``scan_in`` (``7_handshake.scan_chains.txt``).
+* Hold is repaired on placement estimates with the clock tree stage's margin of 50 ps.
+* The nets whose pins changed lose their wires, the incremental global route gives them guides, and the detailed router starts from the frozen route. It routes the nets without wires in its first iteration and stops there, because its later iterations revisit every open marker of the block and move nets far from the change.
+* The turned line buffers' pin joints are patched from the frozen route's report, and the stage fills, checks, extracts and streams ``7_handshake.gds`` as the final stage does.
+
+``make handshake-views`` writes the changed block's hand-off views into ``views_7_handshake/``. ``signoff/autofocus_handshake.toml`` signs the changed block off against the same limits, with the patched RTL and testbench (``eco/design.json``), the patched synthesis as its netlist and a ``[frozen]`` table against ``6_final.odb``.
+
+A detailed route that starts from existing wires in a new session can stop with ``DRT-1231`` at a pin that reaches a little way across the edge of one of the router's first-iteration workers, whose access points all lie in the next worker. On probe B's routed block a ``config_ring`` reset pin did so whenever the router was started again, and with that pin's net routed from its guide the route ran (runs/larger_core.rst). Both ECO stages therefore write such a pin to a release file (``7_eco.release``, ``7_handshake.release``) and end with code 3, and make runs them again, up to five times, with the nets of the listed pins routed from their guides. A second router call in the same session is no way round, because it starts from the first call's wires as well.
 
 Running
 =======

@@ -47,14 +47,6 @@ proc repair_electrical {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# These cells have nitride poly cut shapes near their edges and break npc.2
-# beside some neighbours (every npc.2 marker of the fifth release build's and
-# probe B's GDS sits at an and2_0 edge), so each keeps a site free on both
-# sides in every legalization.
-proc pad_npc_cells {} {
-  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-}
-
 proc use_cells_for {stage} {
   global tech_dir
   set handle [open $tech_dir/dont_use_$stage.txt]

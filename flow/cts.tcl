@@ -10,7 +10,7 @@ set start [clock seconds]
 # CLOCK TREE
 # Clock buffers are allowed only while the tree is built.
 use_cells_for cts
-pad_npc_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 build_clock_tree
 set_propagated_clock [all_clocks]

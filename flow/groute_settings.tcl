@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0
-pad_npc_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # GLOBAL ROUTE
 # The route is kept even where it overflows, so that the later stages and
@@ -19,10 +19,3 @@ pad_npc_cells
 # 100 rip-up iterations left 562 of the 765 overflow that 30 left on one
 # placement, for about 15 minutes more.
 set route_options [list -allow_congestion -congestion_iterations 100]
-
-# REPAIR LIMIT
-# Repair at global route, a detailed route without an iteration cap and its
-# antenna rounds need a route that nearly fits. At 65 overflow the repair
-# took under three minutes on this block, while at 9,390 hold repair had not
-# placed its first buffers after 15 minutes.
-set repair_overflow_limit 500

@@ -8,7 +8,7 @@ $(STAMPS)/cts: $(BLOCK)/2_place.odb flow/cts.tcl flow/$(TOP)/clock.tcl flow/fano
 	$(stamp)
 $(STAMPS)/groute: $(BLOCK)/3_cts.odb flow/groute.tcl flow/groute_repair.tcl flow/groute_settings.tcl flow/layer_rc_groute.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
-$(STAMPS)/route: $(BLOCK)/4_groute.odb flow/droute.tcl flow/antenna.tcl flow/pin_joints.tcl $(STAGE_LIBRARY) FORCE
+$(STAMPS)/route: $(BLOCK)/4_groute.odb flow/droute.tcl $(STAGE_LIBRARY) FORCE
 	$(stamp)
 $(STAMPS)/final: $(BLOCK)/5_route.odb flow/finish.tcl flow/stream.py $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)

@@ -2,10 +2,13 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir $::env(TOP) setup.tcl]
 source [file join $flow_dir stages.tcl]
 
+# The views are written from the final stage, or from the ECO stage that
+# VIEW_STAGE names, into a folder of their own.
 set view $::env(VIEW)
-set views_dir $out_dir/views
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+set views_dir [expr {$view_stage eq "6_final" ? "$out_dir/views" : "$out_dir/views_$view_stage"}]
 file mkdir $views_dir
-read_db $out_dir/6_final.odb
+read_db $out_dir/$view_stage.odb
 set ::clock_tree_built 1
 
 # MODEL CONSTRAINTS
@@ -39,7 +42,7 @@ if {$view eq "common"} {
   write_verilog $views_dir/$top.v
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
   write_sdc -no_timestamp $views_dir/$top.sdc
-  file copy -force $out_dir/6_final.gds $views_dir/$top.gds
+  file copy -force $out_dir/$view_stage.gds $views_dir/$top.gds
 } else {
   # ONE CORNER
   set cell_libs {slow sky130_fd_sc_hd__ss_100C_1v60 typical sky130_fd_sc_hd__tt_025C_1v80 fast sky130_fd_sc_hd__ff_n40C_1v95}

@@ -19,20 +19,24 @@ module config_ring (
 
   // RESETS
   logic ring_reset_n;          // ring domain
+  logic ring_core_reset_n;     // core reset seen in ring_clk
   logic core_reset_n;          // core domain
   logic core_ring_reset_n;     // ring reset seen in clk
-  logic ring_core_run_n;       // core reset sampled in ring_clk
-  logic core_own_run_n;        // core reset sampled in clk
-  logic core_ring_run_n;       // ring reset sampled in clk
   logic ring_handshake_reset_n;
-  logic core_toggle_reset_n;
-  logic core_staging_reset_n;
+  logic core_handshake_reset_n;
 
   reset_sync ring_reset_sync (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ring_reset_n)
+  );
+
+  reset_sync ring_core_reset_sync (
+    .clk       (ring_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_core_reset_n)
   );
 
   reset_sync core_reset_sync (
@@ -49,33 +53,8 @@ module config_ring (
     .rst_out_n (core_ring_reset_n)
   );
 
-  // The sampled copies change only at their clock's edges. The ring side
-  // takes the core reset only this way, because it would otherwise change
-  // the load enable of status_ring, which rst_n leaves alone.
-  reset_sync #(.SAMPLED(1'b1)) ring_core_sample (
-    .clk       (ring_clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_core_run_n)
-  );
-
-  reset_sync #(.SAMPLED(1'b1)) core_own_sample (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_own_run_n)
-  );
-
-  reset_sync #(.SAMPLED(1'b1)) core_ring_sample (
-    .clk       (clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_ring_run_n)
-  );
-
-  assign ring_handshake_reset_n = ring_reset_n & ring_core_run_n;
-  assign core_toggle_reset_n = core_reset_n & core_ring_reset_n;
-  assign core_staging_reset_n = core_own_run_n & core_ring_run_n;
+  assign ring_handshake_reset_n = ring_reset_n & ring_core_reset_n;
+  assign core_handshake_reset_n = core_reset_n & core_ring_reset_n;
 
   // RING REGISTER
   logic [31:0] ring_register;
@@ -122,7 +101,7 @@ module config_ring (
   logic        acknowledge_ring;
   logic        acknowledged;
   logic        start_transfer;
-  logic [13:0] status_held;    // core side, held until the next commit
+  logic [13:0] status_held;    // core side, held until the next capture
 
   sync_bit acknowledge_sync (
     .clk   (ring_clk),
@@ -176,59 +155,35 @@ module config_ring (
   end
 
   // CORE SIDE OF THE HANDSHAKE
-  logic        request_core;
-  logic        capture;
-  logic        commit;
-  logic [3:0]  staging;        // one flop for each cycle from capture to commit
-  logic [17:0] config_staged;
-  logic [13:0] status_staged;
+  logic request_core;
+  logic capture;
 
   sync_bit request_sync (
     .clk   (clk),
-    .rst_n (core_toggle_reset_n),
+    .rst_n (core_handshake_reset_n),
     .d     (request_toggle),
     .q     (request_core)
   );
 
-  // Either reset clears the toggles at once, so capture can change inside
-  // an edge's window and tear the staged words. A capture therefore passes
-  // through four staging flops before it is committed and acknowledged,
-  // and the sampled resets clear them within three edges of either reset.
-  assign capture = (request_core ^ acknowledge_toggle) & ~|staging;
-  assign commit = staging[3];
-  assign config_load = commit;
+  assign capture = request_core ^ acknowledge_toggle;
+  assign config_load = capture;
 
-  always_ff @(posedge clk or negedge core_staging_reset_n) begin
-    if (!core_staging_reset_n) begin
-      staging <= 4'd0;
-    end else begin
-      staging <= {staging[2:0], capture};
-    end
-  end
-
-  always_ff @(posedge clk or negedge core_toggle_reset_n) begin
-    if (!core_toggle_reset_n) begin
+  always_ff @(posedge clk or negedge core_handshake_reset_n) begin
+    if (!core_handshake_reset_n) begin
       acknowledge_toggle <= 1'b0;
-    end else if (commit) begin
+    end else if (capture) begin
       acknowledge_toggle <= ~acknowledge_toggle;
     end
   end
 
-  // Qualified crossing: request_data is held while the request is open
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      config_staged <= request_data;
-      status_staged <= status_core;
-    end
-  end
-
-  // The configuration survives a ring reset, since a tile may be using it
+  // Qualified crossing: request_data is held while the request is open.
+  // The configuration survives a ring reset, since a tile may be using it.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       config_core <= 18'd0;
       config_valid <= 1'b0;
-    end else if (commit) begin
-      config_core <= config_staged;
+    end else if (capture) begin
+      config_core <= request_data;
       config_valid <= 1'b1;
     end
   end
@@ -236,8 +191,8 @@ module config_ring (
   // No reset here, so that a core reset cannot change the word while the
   // ring side is loading it
   always_ff @(posedge clk) begin
-    if (commit) begin
-      status_held <= status_staged;
+    if (capture) begin
+      status_held <= status_core;
     end
   end
 

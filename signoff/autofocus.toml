@@ -53,7 +53,7 @@ output_ns = [0.0, 6.25]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and releases at a clock edge through a reset_sync in each clock that it clears; the core's staging flops and the ring side's half of the handshake take the other resets only through a reset_sync that samples them at clock edges, so a word torn near a capture edge is discarded before it is committed, and no load enable of a register that a reset leaves alone changes between clock edges"
+reason = "both resets assert asynchronously and are released through a reset_sync in each clock that they clear"
 
 [[crossing]]
 scheme = "other"

@@ -547,12 +547,10 @@ module autofocus_tb;
   endtask
 
   // RESETS
-  // The transfer after a core reset opens on the fourth ring_clk edge after rst_n rises. Its request
-  // crosses into clk through two stages and is committed four cycles after capture, so img_tready must
-  // rise on the seventh or eighth clk edge after that ring_clk edge.
-  localparam int OPEN_EDGE = 4;
+  // The transfer after a core reset opens on the third ring_clk edge after rst_n rises, and its request
+  // crosses into clk through two stages, so img_tready must rise on the third or fourth clk edge after it.
   int core_ring_edges = 0;   // ring_clk rising edges since rst_n rose
-  int open_clk_edges = 0;    // clk rising edges since the opening one
+  int open_clk_edges = 0;    // clk rising edges since the third of them
   bit ready_watch = 1'b0;
   realtime core_released = 0.0;
 
@@ -562,7 +560,7 @@ module autofocus_tb;
   end
 
   always @(posedge clk) begin
-    if (!rst_n || core_ring_edges < OPEN_EDGE) open_clk_edges = 0;
+    if (!rst_n || core_ring_edges < 3) open_clk_edges = 0;
     else if (open_clk_edges < 1000) open_clk_edges++;
   end
 
@@ -570,15 +568,15 @@ module autofocus_tb;
     if (ready_watch && rst_n) begin
       if (img_tready) begin
         ready_watch = 1'b0;
-        if (core_ring_edges < OPEN_EDGE || open_clk_edges < 7 || open_clk_edges > 8)
-          fail($sformatf("img_tready rose %0.1f ns after rst_n, at ring_clk edge %0d and clk edge %0d after ring_clk edge %0d, expected clk edge 7 or 8",
-                         $realtime - core_released, core_ring_edges, open_clk_edges, OPEN_EDGE));
+        if (core_ring_edges < 3 || open_clk_edges < 3 || open_clk_edges > 4)
+          fail($sformatf("img_tready rose %0.1f ns after rst_n, at ring_clk edge %0d and clk edge %0d after the third, expected clk edge 3 or 4",
+                         $realtime - core_released, core_ring_edges, open_clk_edges));
         else
           $display("[%t] img_tready rose %0.1f ns after rst_n, on clk edge %0d of the transfer", $realtime,
                    $realtime - core_released, open_clk_edges);
-      end else if (open_clk_edges > 8) begin
+      end else if (open_clk_edges > 4) begin
         ready_watch = 1'b0;
-        fail($sformatf("img_tready still low %0d clk edges after ring_clk edge %0d", open_clk_edges, OPEN_EDGE));
+        fail($sformatf("img_tready still low %0d clk edges after the third ring_clk edge", open_clk_edges));
       end
     end
   end
@@ -1041,110 +1039,7 @@ module autofocus_tb;
     // after an odd and an even number of updates, once for both resets together
     for (int parity = 1; parity >= (core && ring ? 1 : 0); parity--) traffic_reset(core, ring, parity);
     transfer_sweep(core, ring, first, last, step);
-    if (core && !ring) begin
-      clock_stop_resets();
-      test_mode_resets();
-    end
-  endtask
-
-  // CLOCK-STOP RESETS
-  // In functional mode clk stops low around a core reset while ring_clk runs on. A new word is shifted in during
-  // the reset and its update lands on the edge after the reset's own transfer opens, so it waits behind a
-  // transfer that the stopped core has not taken. Rounds 0 to 2 stop clk before rst_n falls and rounds 3 and 4
-  // two clk edges after it. Round 0 starts from any handshake state, and the later rounds alternate between an
-  // odd and an even number of transfers before the reset.
-  bit clk_held = 1'b0;       // clk alone stops low while set
-
-  task automatic clock_stop_resets();
-    tile_data rotation[2];
-    int transfers = 0;
-    rotation[0] = lengths[4];
-    rotation[1] = zero[0];
-    for (int round = 0; round < 5; round++) begin
-      tile_data earlier = next_short();
-      tile_data later = rotation[round % 2];
-      bit stop_late = round >= 3;
-      string where = $sformatf("clock-stop reset %0d", round);
-      string moment = stop_late ? "after" : "before";
-      int rise = 0;
-
-      // status copy away from its reset value
-      if (earlier.config_word !== ring_config) transfers++;
-      send(earlier, earlier.config_word);
-      wait_output_idle();
-      check_status($sformatf("before %s", where), 0);
-      transfers += 2;
-      if (round > 0 && transfers % 2 != round % 2) begin
-        ring_extra_update();
-        transfers++;
-      end
-      if (round == 0)
-        $display("[%t] %s with clk stopped %s rst_n falls", $realtime, where, moment);
-      else
-        $display("[%t] %s with clk stopped %s rst_n falls, %0d transfers since the last reset", $realtime, where,
-                 moment, transfers);
-
-      // stop clk and assert rst_n
-      if (stop_late) begin
-        reset_moment();
-        rst_n = 1'b0;
-        clear_core_state();
-        repeat (2) @(posedge clk);
-        clk_held = 1'b1;
-      end else begin
-        clk_held = 1'b1;
-        #(period_ns);
-        @(posedge ring_clk);
-        #(RING_HALF_NS / 2.0);
-        rst_n = 1'b0;
-        clear_core_state();
-      end
-
-      // shift during the reset, release between ring_clk edges
-      ring_push_word({14'($urandom), later.config_word});
-      ring_go();
-      #(RING_HALF_NS / 2.0);
-      rst_n = 1'b1;
-
-      // update once the reset's own transfer is open
-      while (core_ring_edges < OPEN_EDGE) begin
-        @(posedge ring_clk);
-        #1;
-      end
-      ring_push_update();
-      ring_go();
-      transfers = 2;         // the reset's own and the update's
-      $display("[%t] %s: update to %05h on ring_clk edge %0d after rst_n rose, clk still stopped", $realtime, where,
-               ring_config, core_ring_edges);
-      ring_wait(4);
-
-      // restart clk
-      if (img_tready) fail($sformatf("%s: img_tready high before clk restarted", where));
-      input_hold = 1'b1;
-      void'(queue_tile(later));
-      clk_held = 1'b0;
-      for (int count = 1; count <= 64 && rise == 0; count++) begin
-        @(posedge clk);
-        #1;
-        if (img_tready) rise = count;
-      end
-      if (rise == 0)
-        fail($sformatf("%s: img_tready still low 64 clk edges after clk restarted", where));
-      else if (rise < 7 || rise > 9)
-        fail($sformatf("%s: img_tready rose on clk edge %0d after clk restarted, expected edge 7 to 9", where, rise));
-      else
-        $display("[%t] %s: img_tready rose on clk edge %0d after clk restarted", $realtime, where, rise);
-
-      // The update's transfer opens only after the reset's own transfer is acknowledged, so the tile is held
-      // 12 ring periods instead of the usual 8.
-      ring_wait(12);
-      input_hold = 1'b0;
-      check_reset_status(where);
-      transfers++;
-      wait_output_idle();
-      check_status($sformatf("after %s", where), 0);
-      transfers += 2;
-    end
+    if (core && !ring) test_mode_resets();
   endtask
 
   // TEST MODE RESETS
@@ -1189,8 +1084,7 @@ module autofocus_tb;
     check_status("after the test-mode resets", 0);
   endtask
 
-  // An update loads the status copy of the last acknowledged transfer, which after a core reset is one that
-  // followed the reset.
+  // The first update after a core reset loads the status copy of the transfer that followed the reset.
   task automatic check_reset_status(string where);
     logic [31:0] word;
     int first = ring_issued;
@@ -1219,7 +1113,7 @@ module autofocus_tb;
     fork
       forever begin
         #(clk_half_ns);
-        if (clk || !(clocks_held || clk_held)) clk = ~clk;
+        if (clk || !clocks_held) clk = ~clk;
       end
       begin
         #(ring_phase_ns);

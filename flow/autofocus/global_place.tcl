@@ -169,7 +169,7 @@ hold_registers write_imag_3 ${lane_prefix}write_imag_data [expr {$imag_x0 - 5000
 
 # GLOBAL PLACEMENT
 # One site of padding on each side leaves room for repair buffers.
-pad_npc_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
 
 # The fenced and held cells keep their places through the second pass, in

@@ -39,7 +39,7 @@ write_db $out_dir/2_2_repair.odb
 
 # Repair drops wire buffers along nets that cross the macros, up to 340 um
 # from the nearest row, so legalization may move cells that far.
-pad_npc_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {800 500}
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,561 @@
+set block_dir [file dirname [info script]]
+source [file join $block_dir .. common.tcl]
+source [file join $block_dir setup.tcl]
+source [file join $flow_dir stages.tcl]
+source [file join $flow_dir scan.tcl]
+source [file join $flow_dir pin_joints.tcl]
+
+set ::clock_tree_built 1
+load_stage 6_final
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set start [clock seconds]
+set stage 7_handshake
+
+proc eco_error {message} {
+  error "handshake: $message"
+}
+
+# STATE BEFORE THE EDITS
+# Every net's pins, so that the nets whose pins change are routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+remove_fillers
+global_route -start_incremental
+
+# CHANGE LIST
+# From eco_match.py: config_ring cells to remove, cells to add and pins of
+# kept cells that move. Every other cell keeps its place and every other net
+# its wires.
+set handle [open $::env(ECO_CHANGES)]
+set changes [split [string trim [read $handle]] "\n"]
+close $handle
+
+# A net reference is resolved before any cell is removed: a new net by its
+# name, a port net by the port, and an old net through the first of its
+# pins in the unit that still has a net, the driver first. The two clock
+# ports are left for the clock step.
+set created_nets [dict create]
+proc resolve {reference} {
+  global block created_nets
+  set kind [lindex $reference 0]
+  set name [lindex $reference 1]
+  if {$kind eq "new"} {
+    if {![dict exists $created_nets $name]} {
+      if {[$block findNet $name] ne "NULL"} { eco_error "new net $name exists already" }
+      dict set created_nets $name [odb::dbNet_create $block $name]
+    }
+    return [dict get $created_nets $name]
+  }
+  if {$kind eq "port" && $name in {clk ring_clk}} {
+    return "clock:$name"
+  }
+  foreach pin [lrange $reference 2 end] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { return [$bterm getNet] }
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { eco_error "no net for $reference" }
+  return $net
+}
+
+set removals {}
+set additions {}
+set reconnections {}
+foreach line $changes {
+  switch -- [lindex $line 0] {
+    remove {
+      lappend removals [lindex $line 1]
+    }
+    add {
+      set connections {}
+      foreach {pin reference} [lindex $line 3] {
+        lappend connections $pin [resolve $reference]
+      }
+      lappend additions [list [lindex $line 1] [lindex $line 2] $connections]
+    }
+    reconnect {
+      lappend reconnections [list [lindex $line 1] [lindex $line 2] [resolve [lindex $line 3]]]
+    }
+    default {
+      eco_error "unread line in the change list: $line"
+    }
+  }
+}
+puts "handshake: [llength $removals] cells to remove, [llength $additions] to add, [llength $reconnections] pins to move"
+
+# SCAN LINKS OF REMOVED FLOPS
+# The chain closes over a removed flop: whatever its Q fed in the chain, a
+# flop's SCD, a hold buffer towards one or the scan_out port, takes the
+# removed flop's SCD net instead.
+proc scan_only {net} {
+  set seen {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[lsearch -exact $seen $current] >= 0} continue
+    lappend seen $current
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} continue
+      set outputs {}
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend outputs [$other getNet] }
+      }
+      if {![regexp {__(buf|dlygate\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]] || [llength $outputs] != 1} { return 0 }
+      lappend frontier [lindex $outputs 0]
+    }
+  }
+  return 1
+}
+
+set relinked 0
+foreach name $removals {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { eco_error "no cell $name to remove" }
+  set scd [$inst findITerm SCD]
+  if {$scd eq "NULL"} continue
+  set before [$scd getNet]
+  set q [[$inst findITerm Q] getNet]
+  foreach iterm [$q getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set pin [[$iterm getMTerm] getName]
+    set chain_link 0
+    if {$pin eq "SCD"} {
+      set chain_link 1
+    } elseif {[$iterm isInputSignal] && [regexp {__(buf|dlygate\w*|clkdlybuf\w*)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      set output ""
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal]} { set output [$other getNet] }
+      }
+      if {$output ne "" && $output ne "NULL" && [scan_only $output]} { set chain_link 1 }
+    }
+    if {$chain_link} {
+      $iterm disconnect
+      $iterm connect $before
+      incr relinked
+    }
+  }
+  foreach bterm [$q getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    $bterm disconnect
+    $bterm connect $before
+    incr relinked
+  }
+}
+
+# REMOVE, ADD AND MOVE
+foreach name $removals {
+  odb::dbInst_destroy [$block findInst $name]
+}
+
+# A new cell keeps its name unless a kept cell holds it.
+set added {}
+set clock_of [dict create]
+foreach addition $additions {
+  lassign $addition name master_name connections
+  set twin [scan_twin $master_name]
+  if {$twin ne ""} { set master_name $twin }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { eco_error "no master $master_name" }
+  if {[$block findInst $name] ne "NULL"} {
+    regsub {^u_config_ring\.} $name {u_config_ring.eco_} name
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    if {[string match clock:* $net]} {
+      dict set clock_of $inst [string range $net 6 end]
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { eco_error "$master_name has no pin $pin" }
+    $iterm connect $net
+  }
+  lappend added $inst
+}
+
+foreach reconnection $reconnections {
+  lassign $reconnection name pin net
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {[string match clock:* $net]} { eco_error "a kept cell's clock moves: $name/$pin" }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Cells that the removed ones left driving nothing go as well: repair
+# buffers inside the unit.
+set swept 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(buf|inv|dlygate\w*)_\d+$} $master]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq ""} continue
+    if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} continue
+    puts "handshake: [$inst getName] ($master) drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    incr swept
+    set again 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+puts "handshake: $relinked scan links closed over removed flops, $swept cells left driving nothing removed"
+
+# FIRST PLACES
+# A new cell starts at the mean place of the placed cells on its nets,
+# leaving out wide nets such as resets and the scan enable, and again once
+# its new neighbours have places. The legalizer then finds the rows.
+proc mean_place {inst placed} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 12} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![dict exists $placed $neighbour]} continue
+      lassign [dict get $placed $neighbour] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} { return {} }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set placed [dict create]
+set unit_x 0
+set unit_y 0
+set unit_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] >= 0} continue
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  lassign [$inst getLocation] x y
+  dict set placed $inst [list $x $y]
+  if {[string match u_config_ring.* [$inst getName]]} {
+    set unit_x [expr {$unit_x + $x}]
+    set unit_y [expr {$unit_y + $y}]
+    incr unit_count
+  }
+}
+set unit_place [list [expr {$unit_x / $unit_count}] [expr {$unit_y / $unit_count}]]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set next [dict create]
+  foreach inst $added {
+    set place [mean_place $inst $placed]
+    if {$place eq {}} { set place $unit_place }
+    dict set next $inst $place
+  }
+  foreach inst $added {
+    dict set placed $inst [dict get $next $inst]
+  }
+}
+foreach inst $added {
+  lassign [dict get $placed $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCKS
+# Each new flop takes the leaf of the nearest kept flop of its clock and
+# edge. Where a leaf would gain more than four sinks, its new sinks get a
+# leaf buffer of their own, a copy of the leaf's driver on the same parent
+# net, so that no leaf's slew grows much over what the tree was built for.
+proc nearest_kept_flop {inst clock_name kept} {
+  lassign [$inst getLocation] x y
+  set falling [falling_edge $inst]
+  set best ""
+  set best_distance ""
+  foreach candidate $kept {
+    if {[lindex $candidate 1] ne $clock_name || [lindex $candidate 2] != $falling} continue
+    lassign [lindex $candidate 3] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best [lindex $candidate 0]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { eco_error "no kept flop on $clock_name for [$inst getName]" }
+  return $best
+}
+
+set kept_flops {}
+foreach inst [scan_flops] {
+  if {[lsearch -exact $added $inst] >= 0} continue
+  lappend kept_flops [list $inst [clock_source [clock_pin $inst]] [falling_edge $inst] [$inst getLocation]]
+}
+set by_leaf [dict create]
+dict for {inst clock_name} $clock_of {
+  set neighbour [nearest_kept_flop $inst $clock_name $kept_flops]
+  dict lappend by_leaf [[clock_pin $neighbour] getNet] [list $inst $neighbour]
+}
+set leaf_buffers 0
+dict for {leaf members} $by_leaf {
+  set target $leaf
+  if {[llength $members] > 4} {
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { eco_error "leaf [$leaf getName] has no driver" }
+    set parent ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[lindex $member 0] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_handshake"]
+    set target [odb::dbNet_create $block "[$leaf getName]_handshake"]
+    $target setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $parent }
+      if {[$iterm isOutputSignal]} { $iterm connect $target }
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    incr leaf_buffers
+  }
+  foreach member $members {
+    [clock_pin [lindex $member 0]] connect $target
+  }
+}
+puts "handshake: [dict size $clock_of] new flops on [dict size $by_leaf] leaves, $leaf_buffers new leaf buffers"
+
+# LEGALIZATION
+# Only the new cells move. The tie cells and and2_0 cells among them keep a
+# site free on each side, as in the frozen flow's legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] >= 0} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set padded {}
+foreach inst $added {
+  if {[[$inst getMaster] getName] in {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}} { lappend padded [$inst getName] }
+}
+if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
+detailed_placement -max_displacement {200 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# SCAN
+# A new flop enters the chain of the nearest kept flop of its clock and edge,
+# ahead of that flop, so no chain ends on a new flop. Its scan enable is
+# that flop's.
+set stitched 0
+foreach inst $added {
+  if {![dict exists $clock_of $inst]} continue
+  set neighbour [nearest_kept_flop $inst [dict get $clock_of $inst] $kept_flops]
+  set scd [$neighbour findITerm SCD]
+  set previous [$scd getNet]
+  $scd disconnect
+  [$inst findITerm SCD] connect $previous
+  $scd connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+  incr stitched
+}
+
+# The stitching report that the scan shift check reads, traced from each
+# scan_in through SCD pins and any buffer on the way.
+proc chain_next {net end} {
+  set seen {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[lsearch -exact $seen $current] >= 0} continue
+    lappend seen $current
+    if {[lsearch -exact [lmap bterm [$current getBTerms] { $bterm getName }] $end] >= 0} { return [list end $current] }
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(buf|dlygate\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]} continue
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend frontier [$other getNet] }
+      }
+    }
+  }
+  return {}
+}
+
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
+set handle [open $out_dir/$stage.scan_chains.txt w]
+for {set number 0} {$number < $chain_count} {incr number} {
+  set net [[$block findBTerm "scan_in\[$number\]"] getNet]
+  set flops {}
+  set falling ""
+  set end "scan_out\[$number\]"
+  while {1} {
+    set step [chain_next $net $end]
+    if {$step eq {}} { eco_error "chain $number ends at net [$net getName] without reaching $end" }
+    lassign $step kind object
+    if {$kind eq "end"} break
+    if {[falling_edge $object]} { set falling [llength $flops] }
+    lappend flops $object
+    set net [[$object findITerm Q] getNet]
+    if {[llength $flops] > 5000} { eco_error "chain $number does not end" }
+  }
+  set line "chain $number clock [clock_source [clock_pin [lindex $flops 0]]] length [llength $flops] last [[lindex $flops end] getName]"
+  if {$falling ne ""} { append line " falling $falling" }
+  puts $handle $line
+  puts "handshake: $line"
+}
+close $handle
+puts "handshake: $stitched new flops stitched"
+
+# HOLD
+# The new paths get hold repair as in the clock tree stage, on placement
+# estimates with the same margin. The frozen paths kept that margin since
+# the tree, so the repair finds only new ones.
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold $inst 1
+}
+estimate_parasitics -placement
+use_cells_for hold
+repair_timing -hold -hold_margin 0.05
+use_cells_for place
+set locked {}
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold $inst]} {
+    incr hold_cells
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement {200 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "handshake: $hold_cells hold cells"
+
+# NETS TO ROUTE AGAIN
+# Every net whose pins changed loses its wires. Nets of moved cells too,
+# although legalization moves only new cells.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
+}
+# A pin that stopped the router with DRT-1231 on an earlier attempt has its
+# net routed again from its guide, as in the timing ECO stage.
+set release_file $out_dir/$stage.release
+if {[file exists $release_file]} {
+  set handle [open $release_file]
+  foreach pin_name [split [string trim [read $handle]] "\n"] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { eco_error "no net on $pin_name to route again" }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+  }
+  close $handle
+}
+puts "handshake: $rerouted nets to route"
+global_route -end_incremental -allow_congestion
+
+# ROUTE
+# The router starts from the frozen route and routes the nets without wires
+# in its first iteration. Its later iterations revisit every open violation
+# of the block, and on this route each of them moves nets far from the
+# change, so the route stops after the first.
+set route_options [list -output_drc $out_dir/$stage.drc.rpt -verbose 1 -droute_end_iter 1]
+if {[catch {tee -variable route_messages [list detailed_route {*}$route_options]} message]} {
+  if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $route_messages -> pin_name]} { error $message }
+  set handle [open $release_file a]
+  puts $handle $pin_name
+  close $handle
+  puts "handshake: DRT-1231 at $pin_name, whose net the next attempt routes from its guide"
+  exit 3
+}
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_messages]
+if {![llength $counts]} { eco_error "no violation count in the router's output" }
+set violations [lindex [lindex $counts end] 1]
+
+# PIN JOINTS
+# The turned line buffers' joints keep the frozen route's wires, so the
+# frozen route's report names them.
+lassign [patch_pin_joints $out_dir/5_route.drc.rpt] joints joint_area
+if {$joints > 0} {
+  drt::check_drc -box $joint_area -output_file $out_dir/$stage.joints.rpt
+  puts "handshake: markers around the patched joints: [marker_counts $out_dir/$stage.joints.rpt]"
+}
+
+# FILL AND CHECKS
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+set problems {}
+foreach net {vccd1 vssd1} {
+  if {[catch {check_power_grid -net $net} message]} { lappend problems "$net grid: $message" }
+}
+set antenna_nets [check_antennas -report_file $out_dir/$stage.antenna.rpt]
+set unrouted [unrouted_nets]
+if {$unrouted > 0} { lappend problems "$unrouted nets have no wires" }
+puts "handshake: $violations router violations, $joints pin joints patched, $antenna_nets antenna nets, $unrouted unrouted nets"
+
+# SAVE, EXTRACTED TIMING AND GDS
+# As in the final stage, the database and DEF are written before extraction.
+save_stage $stage
+write_def $out_dir/$stage.def
+extract_corner slow $out_dir/$stage.slow.spef
+extract_corner fast $out_dir/$stage.fast.spef
+read_spef -corner slow $out_dir/$stage.slow.spef
+read_spef -corner fast $out_dir/$stage.fast.spef
+report_tree $stage
+report_corners $stage
+report_stage $stage
+stream_gds $out_dir/$stage.def $out_dir/$stage.gds
+puts [format "handshake: %d s" [expr {[clock seconds] - $start}]]
+if {[llength $problems]} { eco_error [join $problems {; }] }
