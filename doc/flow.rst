@@ -164,7 +164,7 @@ Repair and routing
 * The route is kept even where it overflows, so that the later stages can run, and the overflow read from the router's congestion report is printed. Repair on routed lengths and antenna repair run only on a route without overflow: each of their changes re-routes with the rip-up iterations. On an overflowing route antenna repair ran for over an hour in the router's search for nets near congested gcells, and an incremental route after a repair that changed nothing had not ended after 22 minutes.
 * With overflow left, detailed routing on met1 to met4 stops after 8 iterations. Antenna diodes are inserted after detailed routing with a ratio margin of 10%, followed by one more route, only when the route is clean.
 * The turned line buffers' met4 pins lie across met4's direction, and their met3 pins across met3's. The router reaches such a pin with a wire along the macro's edge, which overlaps the pin by less than the layer's width (``NS Metal``), cannot mend it in later iterations, and leaves an ``m4.1`` width fault in the GDS. ``patch_pin_joints`` in ``flow/pin_joints.tcl`` reads the router's report and adds a patch as wide as the wire and as long as the pin at each such joint, and the router's checker then runs again over the patched area. Placing the macros on other track offsets and blocking met4 along their edges did not remove the markers (runs/detailed_route.rst, section "Pin joints at the turned line buffers"). The frozen route stage has no patches, and both ECO stages apply them after their own route.
-* The repair path for a route that nearly fits was reworked on the larger-core probes (runs/larger_core.rst): repair that legalizes only new and resized cells, antennas checked at global route and repaired in up to three rounds after a detailed route of up to 16 iterations, with every cell locked (``flow/antenna.tcl``). The frozen outline's route overflows, so that path never ran on the frozen block, and its scripts were returned to the form that built the frozen block, so that make rebuilds that database. The reworked ``groute_repair.tcl``, ``groute_settings.tcl`` and ``droute.tcl`` run at commit 201f20f, and ``flow/antenna.tcl`` is still used by the timing ECO stage.
+* The repair path for a route that nearly fits was reworked on the larger-core probes (runs/larger_core.rst): repair that legalizes only new and resized cells, antennas checked at global route and repaired in up to three rounds after a detailed route of up to 16 iterations, with every cell locked (``flow/antenna.tcl``). The frozen outline's route overflows, so that path never ran on the frozen block, and its scripts were returned to the form that built the frozen block, so that make rebuilds that database. The reworked ``groute_repair.tcl``, ``groute_settings.tcl`` and ``droute.tcl`` are kept in ``flow/repair_path/`` as they ran at commit 201f20f, where they run with that commit's ``common.tcl``. Make does not use them, and ``flow/antenna.tcl`` is still used by the timing ECO stage.
 
 Finishing and views
 ===================

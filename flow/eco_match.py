@@ -80,6 +80,44 @@ def match(old_cells, new_cells, prefix, boundary):
         inputs = tuple(sorted((p, n) for p, n in pins.items() if p not in OUTPUT_PINS))
         by_key[(master, inputs)].append(name)
     taken = set(matched.values())
+    by_pin = collections.defaultdict(list)
+    for name, (master, pins) in old_unit.items():
+        if is_flop(master):
+            continue
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                by_pin[(master, pin, net)].append(name)
+
+    # A new gate that no old gate matches in full takes over an old gate of
+    # its type that reads one of its input nets on the same pin, so that the
+    # net, often a long one from another unit, keeps its pins and its wire.
+    def reuse():
+        found = False
+        for name in sorted(new_unit):
+            master, pins = new_unit[name]
+            if name in matched or is_flop(master):
+                continue
+            outputs = [p for p in pins if p in OUTPUT_PINS]
+            for pin, net in sorted(pins.items()):
+                if pin in OUTPUT_PINS or net not in net_map:
+                    continue
+                for candidate in by_pin.get((master, pin, net_map[net]), []):
+                    if candidate in taken:
+                        continue
+                    old_pins = old_unit[candidate][1]
+                    if not all((pins[p] not in net_map and old_pins[p] not in image) or
+                               net_map.get(pins[p]) == old_pins[p] for p in outputs):
+                        continue
+                    for p in outputs:
+                        bind(pins[p], old_pins[p])
+                    matched[name] = candidate
+                    taken.add(candidate)
+                    found = True
+                    break
+                if name in matched:
+                    break
+        return found
+
     changed = True
     while changed:
         changed = False
@@ -104,6 +142,8 @@ def match(old_cells, new_cells, prefix, boundary):
                 taken.add(candidate)
                 changed = True
                 break
+        if not changed:
+            changed = reuse()
     return old_unit, new_unit, matched, net_map
 
 
@@ -147,10 +187,8 @@ def main():
         if new_net not in net_map:
             return ["new", db_name("eco_" + new_net)]
         old_net = net_map[new_net]
-        if old_net in old_ports:
-            return ["port", db_name(old_net)]
         pins = [f"{db_name(cell)}/{pin}" for _, cell, pin in old_pins_of.get(old_net, [])]
-        return ["old", db_name(old_net)] + pins
+        return ["port" if old_net in old_ports else "old", db_name(old_net)] + pins
 
     kept = set(matched.values())
     removed = sorted(set(old_unit) - kept)

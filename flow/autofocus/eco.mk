@@ -21,7 +21,7 @@ $(STAMPS)/eco-synth: $(ECO_SRC)/done flow/synth.tcl $(TECH)/done FORCE
 	@cat $(ECO_RTL_FILES) | sha256sum > $@.new
 	@sha256sum flow/synth.tcl >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/handshake: $(BLOCK)/6_final.gds $(SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v flow/eco_match.py flow/$(TOP)/eco_handshake.tcl flow/scan.tcl flow/pin_joints.tcl flow/stream.py $(STAGE_LIBRARY) $(SDC) FORCE
+$(STAMPS)/handshake: $(BLOCK)/6_final.gds $(SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v flow/eco_match.py flow/$(TOP)/eco_handshake.tcl flow/$(TOP)/eco_handshake_finish.tcl flow/$(TOP)/eco_route.tcl flow/scan.tcl flow/pin_joints.tcl flow/stream.py $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/handshake-views: $(BLOCK)/$(ECO_STAGE).gds flow/views.tcl $(STAGE_LIBRARY) $(SDC) FORCE
 	$(stamp)
@@ -48,12 +48,14 @@ handshake: $(BLOCK)/$(ECO_STAGE).gds
 $(BLOCK)/$(ECO_STAGE).gds: $(STAMPS)/handshake
 	$(PYTHON) flow/eco_match.py $(SYNTH)/$(TOP).v $(ECO_SYNTH)/$(TOP).v u_config_ring. $(BLOCK)/$(ECO_STAGE).changes
 	rm -f $(BLOCK)/$(ECO_STAGE).release
-	for attempt in 1 2 3 4 5; do \
-	  ECO_CHANGES=$(BLOCK)/$(ECO_STAGE).changes $(RUN_STAGE) flow/$(TOP)/eco_handshake.tcl > $(BLOCK)/$(ECO_STAGE).log 2>&1; status=$$?; \
-	  [ $$status -eq 3 ] || break; \
-	done; \
-	if [ $$status -ne 0 ]; then tail -30 $(BLOCK)/$(ECO_STAGE).log; exit 1; fi
-	@grep -E "^handshake: |^$(ECO_STAGE): |^stream: " $(BLOCK)/$(ECO_STAGE).log
+	for script in eco_handshake eco_handshake_finish; do \
+	  for attempt in 1 2 3 4 5; do \
+	    ECO_CHANGES=$(BLOCK)/$(ECO_STAGE).changes $(RUN_STAGE) flow/$(TOP)/$$script.tcl > $(BLOCK)/$$script.log 2>&1; status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	  done; \
+	  if [ $$status -ne 0 ]; then tail -30 $(BLOCK)/$$script.log; exit 1; fi; \
+	done
+	@grep -h -E "^handshake: |^$(ECO_STAGE): |^stream: " $(BLOCK)/eco_handshake.log $(BLOCK)/eco_handshake_finish.log
 
 # Hand-off views of the changed block.
 handshake-views: $(BLOCK)/views_$(ECO_STAGE)/$(TOP).lef

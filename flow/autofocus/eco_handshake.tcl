@@ -4,6 +4,7 @@ source [file join $block_dir setup.tcl]
 source [file join $flow_dir stages.tcl]
 source [file join $flow_dir scan.tcl]
 source [file join $flow_dir pin_joints.tcl]
+source [file join $block_dir eco_route.tcl]
 
 set ::clock_tree_built 1
 load_stage 6_final
@@ -234,9 +235,11 @@ foreach net [$block getNets] {
 puts "handshake: $relinked scan links closed over removed flops, $swept cells left driving nothing removed"
 
 # FIRST PLACES
-# A new cell starts at the mean place of the placed cells on its nets,
+# A new cell starts at the mean place of the unit's cells on its nets,
 # leaving out wide nets such as resets and the scan enable, and again once
-# its new neighbours have places. The legalizer then finds the rows.
+# its new neighbours have places. Cells of other units are left out, since
+# a port net or a far unit drew new cells across the die. The legalizer
+# then finds the rows.
 proc mean_place {inst placed} {
   set sum_x 0
   set sum_y 0
@@ -264,13 +267,12 @@ set unit_count 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] >= 0} continue
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  if {![string match u_config_ring.* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   dict set placed $inst [list $x $y]
-  if {[string match u_config_ring.* [$inst getName]]} {
-    set unit_x [expr {$unit_x + $x}]
-    set unit_y [expr {$unit_y + $y}]
-    incr unit_count
-  }
+  set unit_x [expr {$unit_x + $x}]
+  set unit_y [expr {$unit_y + $y}]
+  incr unit_count
 }
 set unit_place [list [expr {$unit_x / $unit_count}] [expr {$unit_y / $unit_count}]]
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -506,56 +508,15 @@ puts "handshake: $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
 # ROUTE
-# The router starts from the frozen route and routes the nets without wires
-# in its first iteration. Its later iterations revisit every open violation
-# of the block, and on this route each of them moves nets far from the
-# change, so the route stops after the first.
-set route_options [list -output_drc $out_dir/$stage.drc.rpt -verbose 1 -droute_end_iter 1]
-if {[catch {tee -variable route_messages [list detailed_route {*}$route_options]} message]} {
-  if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $route_messages -> pin_name]} { error $message }
-  set handle [open $release_file a]
-  puts $handle $pin_name
-  close $handle
-  puts "handshake: DRT-1231 at $pin_name, whose net the next attempt routes from its guide"
-  exit 3
+set routed_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  dict set routed_nets [$net getName] $net
 }
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_messages]
-if {![llength $counts]} { eco_error "no violation count in the router's output" }
-set violations [lindex [lindex $counts end] 1]
-
-# PIN JOINTS
-# The turned line buffers' joints keep the frozen route's wires, so the
-# frozen route's report names them.
-lassign [patch_pin_joints $out_dir/5_route.drc.rpt] joints joint_area
-if {$joints > 0} {
-  drt::check_drc -box $joint_area -output_file $out_dir/$stage.joints.rpt
-  puts "handshake: markers around the patched joints: [marker_counts $out_dir/$stage.joints.rpt]"
-}
-
-# FILL AND CHECKS
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-set problems {}
-foreach net {vccd1 vssd1} {
-  if {[catch {check_power_grid -net $net} message]} { lappend problems "$net grid: $message" }
-}
-set antenna_nets [check_antennas -report_file $out_dir/$stage.antenna.rpt]
-set unrouted [unrouted_nets]
-if {$unrouted > 0} { lappend problems "$unrouted nets have no wires" }
-puts "handshake: $violations router violations, $joints pin joints patched, $antenna_nets antenna nets, $unrouted unrouted nets"
-
-# SAVE, EXTRACTED TIMING AND GDS
-# As in the final stage, the database and DEF are written before extraction.
-save_stage $stage
-write_def $out_dir/$stage.def
-extract_corner slow $out_dir/$stage.slow.spef
-extract_corner fast $out_dir/$stage.fast.spef
-read_spef -corner slow $out_dir/$stage.slow.spef
-read_spef -corner fast $out_dir/$stage.fast.spef
-report_tree $stage
-report_corners $stage
-report_stage $stage
-stream_gds $out_dir/$stage.def $out_dir/$stage.gds
-puts [format "handshake: %d s" [expr {[clock seconds] - $start}]]
-if {[llength $problems]} { eco_error [join $problems {; }] }
+set violations [route_changed_nets $out_dir/$stage.drc.rpt]
+set handle [open $out_dir/$stage.routed_nets w]
+puts $handle [join [dict keys $routed_nets] "\n"]
+close $handle
+puts "handshake: $violations router violations before the held wires were restored"
+save_stage ${stage}_route
