@@ -60,7 +60,7 @@ Stages
      - ``7_eco.odb``, ``7_eco.gds``
      - timing ECO round on the finished block
    * - ``handshake``
-     - ``flow/autofocus/eco.mk``, ``flow/eco_match.py``, ``flow/autofocus/eco_handshake.tcl``
+     - ``flow/autofocus/eco.mk``, ``flow/eco_match.py``, ``flow/autofocus/eco_handshake.tcl``, ``eco_handshake_finish.tcl``, ``eco_route.tcl``
      - ``7_handshake.odb``, ``7_handshake.gds``
      - the configuration handshake change as a functional ECO on ``6_final.odb``
    * - ``handshake-views``
@@ -201,17 +201,18 @@ Functional ECO
 
 A logic change to the frozen block is made on its routed database, so that every cell and wire that the change does not need stays as it was. The frozen RTL and testbench stay in ``rtl/`` and ``tb/``, and the change is a patch in ``eco/`` that make applies to a copy in ``build/eco/src/`` (``flow/autofocus/eco.mk``). The copy is synthesized with the same script into ``build/eco/synth/``.
 
-No tool here computes a functional patch, so ``flow/eco_match.py`` matches the changed unit's cells between the two syntheses. Registers keep their names through synthesis and match by name and type. A gate matches a gate of the same type whose input nets are the images of its own, pin by pin, and its output net then takes the other's as its image, until nothing more matches. The nets that join the unit to the rest of the block match by name. What is left is the change list: cells to remove, cells to add with each pin's net, and pins of kept cells that move to another net. Each old net is found in the layout through one of its pins in the unit, the driver first.
+No tool here computes a functional patch, so ``flow/eco_match.py`` matches the changed unit's cells between the two syntheses. Registers keep their names through synthesis and match by name and type. A gate matches a gate of the same type whose input nets are the images of its own, pin by pin, and its output net then takes the other's as its image. A new gate that still has no match takes over an old gate of its type that reads one of its input nets on the same pin, so that such a net, often a long one from another unit, keeps its pins and its wire. This repeats until nothing more matches. The nets that join the unit to the rest of the block match by name. What is left is the change list: cells to remove, cells to add with each pin's net, and pins of kept cells that move to another net. Each old net is found in the layout through one of its pins in the unit, the driver first, and a port's net the same way, so that a new pin joins the branch of a buffered net that ends in the unit.
 
 ``flow/autofocus/eco_handshake.tcl`` applies the list to ``6_final.odb``:
 
 * A removed scan flop's chain link is closed over it, and repair buffers that the removed cells leave without loads go as well.
+* New cells start at the mean place of the unit's cells on their nets and are legalized with every other cell locked, ``conb_1`` and ``and2_0`` padded. Taken over the cells of other units too, the mean drew the new reset synchronizers half-way to the ``rst_n`` pin.
 * New flops become their scan twins, and each takes the clock leaf of the nearest kept flop of its clock and edge. A leaf that would gain more than four sinks gives its new sinks a leaf buffer of their own, a copy of its driver on the same parent net.
-* New cells start at the mean place of their neighbours and are legalized with every other cell locked, ``conb_1`` and ``and2_0`` padded.
 * Each new flop enters the chain ahead of the nearest kept flop of its clock and edge, so no chain ends on a new flop, and the stage writes the chains that it traced from each ``scan_in`` (``7_handshake.scan_chains.txt``).
 * Hold is repaired on placement estimates with the clock tree stage's margin of 50 ps.
-* The nets whose pins changed lose their wires, the incremental global route gives them guides, and the detailed router starts from the frozen route. It routes the nets without wires in its first iteration and stops there, because its later iterations revisit every open marker of the block and move nets far from the change.
-* The turned line buffers' pin joints are patched from the frozen route's report, and the stage fills, checks, extracts and streams ``7_handshake.gds`` as the final stage does.
+* The nets whose pins changed lose their wires, and the incremental global route gives them guides. The detailed router starts from the frozen route and routes them in its first iteration, and it stops there (``flow/autofocus/eco_route.tcl``). That iteration also routes again nets with open markers far from the change, and on the frozen block the reset net to ``ingest`` came back 31 fF heavier, so every net that kept its pins is given its frozen wires back from a copy that the stage held as the net's global wire.
+
+``flow/autofocus/eco_handshake_finish.tcl`` then runs in a session of its own, since a second router call in one session starts from the first call's state. It puts a diode beside each pin of a routed net that breaks an antenna rule and routes those nets again in the same way, patches the turned line buffers' pin joints from the frozen route's report, and fills, checks, extracts and streams ``7_handshake.gds`` as the final stage does.
 
 ``make handshake-views`` writes the changed block's hand-off views into ``views_7_handshake/``. ``signoff/autofocus_handshake.toml`` signs the changed block off against the same limits, with the patched RTL and testbench (``eco/design.json``), the patched synthesis as its netlist and a ``[frozen]`` table against ``6_final.odb``.
 
@@ -228,5 +229,6 @@ The stages run in order from ``make place``:
    make route final
    make views
    make flow-checks      # insertion delay, RC correlation, margin rule
+   make handshake handshake-views own-checks-handshake
 
-Each stage has a content stamp in ``build/stamps/``, so it is rerun when the hash of its inputs changes. ``THREADS`` (default 8) sets the thread count. On eight threads global placement takes under a minute, the place stage about 20 minutes and the clock tree stage about 7. On the overflowing route of commit 026de6e's placement the global route stage took 11 minutes and the first detailed route iteration 27 minutes. The three checks write ``insertion_delay.txt``, ``rc_correlation.txt`` and ``margin_check.txt`` beside the databases.
+Each stage has a content stamp in ``build/stamps/``, so it is rerun when the hash of its inputs changes. ``THREADS`` (default 8) sets the thread count. On eight threads global placement takes under a minute, the place stage about 20 minutes and the clock tree stage about 7. On the overflowing route of commit 026de6e's placement the global route stage took 11 minutes and the first detailed route iteration 27 minutes. The three checks write ``insertion_delay.txt``, ``rc_correlation.txt`` and ``margin_check.txt`` beside the databases, and for the changed block into ``build/checks_handshake/``. Two makes must not run in one build folder at once, since each rewrites the stamps. On ten threads the handshake ECO stage takes about 12 minutes in its two sessions.

@@ -707,3 +707,23 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 38,355 router violations (146,532 after iteration 0)
      - 660,308 (signoff; 479,630 and 53,454 cells at synthesis)
      - release6.rst
+   * - frozen block rebuilt (fifth release build's RTL and flow), routed and signed off
+     - 85515cf (clean clone; sign-off from a0e82cf, whose frozen stages have the same inputs)
+     - GDS and signoff run (the fifth release build's figures; clocks passes)
+     - -0.244 (func, extracted); -0.540 recovery; -0.120 placed, +0.277 after the tree
+     - -0.870 (final, ss)
+     - met in every mode and corner (+0.039, sign-off)
+     - 20,861
+     - 34,420 router violations (134,046 after iteration 0)
+     - 659,264 (signoff; 53,344 cells at synthesis)
+     - handshake_eco.rst
+   * - handshake ECO on the frozen block
+     - a0e82cf
+     - GDS and signoff run (24 checks pass; routing, antenna, drc, lvs, slack, electrical open)
+     - -0.234 (func, extracted); -0.528 recovery in func, -1.184 in shift and capture
+     - -0.848 (7_handshake, ss)
+     - met in every mode and corner (+0.039, sign-off)
+     - 20,861 (frozen; 203 nets routed by the ECO)
+     - 26,539 in sign-off's count (26,686 on the frozen block); 358 LVS shorts
+     - 660,966 (signoff; 53,444 cells at synthesis)
+     - handshake_eco.rst
