@@ -60,7 +60,13 @@ Result
    PASS  clocks       24 of 24 items passed, 293 s
    SIGNOFF FAIL autofocus-handshake (not signed off): 24 passed; failed: routing, antenna, drc, lvs, slack, electrical
 
-The six failed checks were not yet on the pending list under the changed block's name. They are now, and a run of ``--only antenna,slack,electrical,clocks`` with the list gave ``PASS clocks`` and ``OPEN`` for the other three. Routing, drc and lvs were not run again with the list. Every RTL check passes on the patched RTL and the changed netlist: bench 16 of 16, gatesim 24 of 24, coverage, mutants (26 of 30, 17 of 20), equiv, rtl, structure and crossings.
+The six failed checks were not yet on the pending list under the changed block's name. With their rows, a second whole run (``-j 6``, its own ``--out``, no ``--record``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN autofocus-handshake (not signed off): 25 passed; open: routing, antenna, drc, lvs, slack, electrical; not applicable: rebuilt, levels, faults
+
+The frozen block's clock check, run again with its stale row removed, passes (``PASS clocks 24 of 24 items passed``). Every RTL check passes on the patched RTL and the changed netlist: bench 16 of 16, gatesim 24 of 24, coverage, mutants (26 of 30, 17 of 20), equiv, rtl, structure and crossings.
 
 ======================================  ==========================  ==========================
 Figure (sign-off unless named)          frozen block (85515cf)      changed block (a0e82cf)

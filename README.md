@@ -10,7 +10,7 @@ The picture is the changed block's placement (`scripts/unit_map` on `7_handshake
 
 The handshake change is an ECO on the frozen block. `rtl/`, `tb/` and the flow's stages are the fifth release build's (commit 85515cf), and make rebuilds that block, with the same figures in every stage and in sign-off. The change is `eco/config_handshake.patch`, which make applies to a copy of the RTL and testbench. The ECO stage keeps 335 of `config_ring`'s 348 cells, removes 13 and adds 97, routes only the 203 nets whose pins changed and gives every other net its frozen wires back (doc/flow.rst, section "Functional ECO"). The changed block is the one handed off, with its own sign-off configuration, `signoff/autofocus_handshake.toml`.
 
-The figures below come from one build (runs/handshake_eco.rst): the frozen block rebuilt from a clean clone of 85515cf and signed off from commit 8c5b022, whose frozen inputs are the same, and the ECO stage, its views, its sign-off and both sets of own checks run from commit a0e82cf. `signoff run signoff/autofocus_handshake.toml` passes 24 checks, among them every RTL check on the patched RTL (bench, gatesim, coverage, mutants, equiv, rtl, crossings), the clock check and the frozen-layout check. Routing, antenna, drc, lvs, slack and electrical fail and are now on the pending list: the whole run came before their rows, and antenna, slack and electrical, run again with them, are OPEN. Against the frozen block, which is the fifth release build, the changed block is better on setup (-0.234 against -0.244 ns), recovery in func (-0.528 against -0.540 ns), antenna nets (866 against 871), sign-off's router count (26,539 against 26,686), DRC markers (16,201 against 16,513, m4.1 from 278 to 2) and wires on the 2 KB SRAMs' inner met1 (55,139 against 55,490), and equal on the margin rule (5 endpoints) and global-route overflow (20,861). It is worse on recovery in shift and capture (-1.184 against -0.993 ns), LVS shorts (358 against 342), routing shorts (6,296 against 6,215), and pins over slew and capacitance at ss (933 and 144 against 878 and 140), all at the nets that the ECO routed.
+The figures below come from one build (runs/handshake_eco.rst): the frozen block rebuilt from a clean clone of 85515cf and signed off from commit 8c5b022, whose frozen inputs are the same, and the ECO stage, its views, its sign-off and both sets of own checks run from commit a0e82cf. `signoff run signoff/autofocus_handshake.toml` ends SIGNOFF OPEN: 25 checks pass, among them every RTL check on the patched RTL (bench, gatesim, coverage, mutants, equiv, rtl, crossings), the clock check, the frozen-layout check and the record, and routing, antenna, drc, lvs, slack and electrical are open on the pending list. The frozen block's run passes the same checks, the frozen-layout check aside. Against the frozen block, which is the fifth release build, the changed block is better on setup (-0.234 against -0.244 ns), recovery in func (-0.528 against -0.540 ns), antenna nets (866 against 871), sign-off's router count (26,539 against 26,686), DRC markers (16,201 against 16,513, m4.1 from 278 to 2) and wires on the 2 KB SRAMs' inner met1 (55,139 against 55,490), and equal on the margin rule (5 endpoints) and global-route overflow (20,861). It is worse on recovery in shift and capture (-1.184 against -0.993 ns), LVS shorts (358 against 342), routing shorts (6,296 against 6,215), and pins over slew and capacitance at ss (933 and 144 against 878 and 140), all at the nets that the ECO routed.
 
 The route is what keeps the block from sign-off. The full routes of the frozen floorplan end the flow's eight detailed-route iterations at 34,420 to 58,527 violations, mostly met1 and met2 shorts. On the third release build the routed wire fills 51% of the channels' tracks and 59% of met2 (runs/detailed_route.rst, section "Tracks against wire"). Each lane is about 113,000 um2 after the tree, twice the plan's estimate, against about 95,000 um2 of channel 1 beside its bank column. Two probes placed and routed the same netlist with the same scripts in larger cores (runs/larger_core.rst): 4.8% larger each way, at 33% utilization as the specification defines it, the flow's eight iterations end at 808 violations, and 9.5% larger, at 26%, at 328. So the outline, fixed at 45%, is what the route misses. In it the lanes would have to lose roughly a third of their area, on the estimate that placeable area per cell is what counts, and the lane changes measured so far would take off about a tenth (runs/synthesis.rst, section "Area of one lane"). The choice between a larger outline and a smaller lane architecture is a change to the specification or to the plan, and neither has been made.
 
