@@ -20,7 +20,7 @@ export TECH_DIR := $(TECH)
 export TOP
 export THREADS
 
-.PHONY: all tech synth floorplan global place signoff own-checks check-scan check-reset ci-global place-report ci ci-signoff check-floorplan check-modes clean FORCE
+.PHONY: all tech synth floorplan global place signoff own-checks check-scan check-reset ci-global place-report ci ci-signoff check-floorplan check-modes check-macro-drc clean FORCE
 all: place-report
 
 # A stage that stops on an error leaves no target behind, so the next run
@@ -98,6 +98,11 @@ include flow/stages.mk
 # THE HANDSHAKE ECO
 include flow/$(TOP)/eco.mk
 
+.PHONY: check-macro-drc-handshake
+check-macro-drc-handshake: $(BLOCK)/$(ECO_STAGE).gds
+	$(PYTHON) scripts/macro_drc $(BLOCK)/$(ECO_STAGE).gds $(ECO_CHECKS)/macro_drc --def $(BLOCK)/$(ECO_STAGE).def --threads $(THREADS)
+own-checks-handshake: check-macro-drc-handshake
+
 # SIGN-OFF
 # The whole run: every stage to GDS and the views, signoff in every mode and
 # corner, then the project's own checks. Every check runs even when an
@@ -121,9 +126,14 @@ check-reset: $(BLOCK)/6_final.gds
 	scripts/reset_sim $(SYNTH)/$(TOP).v $(BUILD)/checks/synth
 	scripts/reset_sim $(BLOCK)/6_final.odb $(BUILD)/checks/final
 
+# The kit's DRC deck over each SRAM with the macro's own layout, which
+# sign-off's drc reads as a black box.
+check-macro-drc: $(BLOCK)/6_final.gds
+	$(PYTHON) scripts/macro_drc $(BLOCK)/6_final.gds $(BUILD)/checks/macro_drc --def $(BLOCK)/6_final.def --threads $(THREADS)
+
 # Timed simulation of config_ring's own netlist, with each reset falling
 # across the setup and hold window of every edge of a transfer.
-own-checks: flow-checks check-scan check-reset check-floorplan
+own-checks: flow-checks check-scan check-reset check-floorplan check-macro-drc
 
 # CHECKS
 # The placement stage itself stops on an unconstrained endpoint, a constraint

@@ -737,3 +737,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 26,502 in sign-off's count (26,686 on the frozen block); 351 LVS shorts
      - 660,936 (signoff; 53,444 cells at synthesis)
      - held_route.rst
+   * - rebuild on a new machine, kit deck over the SRAMs
+     - 0fb1a70
+     - GDS of both blocks, signoff run on the changed block (same figures), ``scripts/macro_drc`` on both
+     - -0.244 (func, extracted); -0.540 recovery in func, -0.992 in shift and capture
+     - -0.870 (6_final, ss)
+     - met in every mode and corner (+0.039, sign-off)
+     - 20,861
+     - 26,502 in sign-off's count; 12,567 markers of the kit's deck over the SRAMs (12,469 on the changed block), 19 via.1a and 18 via3.2 among them
+     - 660,936 (signoff; 53,444 cells at synthesis)
+     - macro_drc.rst
