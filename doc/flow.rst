@@ -214,11 +214,12 @@ One input is rewired before the match. ``core_own_sample``'s bypass mux passes `
 * New flops become their scan twins, and each takes the clock leaf of the nearest kept flop of its clock and edge. A leaf that would gain more than four sinks gives its new sinks a leaf buffer of their own, a copy of its driver hung on the leaf, so that the tree's long upper nets keep their pins.
 * Each new flop enters the chain ahead of the nearest kept flop of its clock and edge whose scan input lies inside the unit, and takes its scan enable from a net that serves only the unit. No chain ends on a new flop, and the stage writes the chains that it traced from each ``scan_in`` (``7_handshake.scan_chains.txt``).
 * The new and changed nets get the flow's slew and capacitance repair and then hold repair, both on placement estimates. The hold margin is 100 ps, twice the clock tree stage's, because the new paths are never repaired on routed wire, and with 50 ps a new scan link ended at 38 ps in sign-off's fast corner. Every unchanged net is ``dont_touch`` meanwhile, and so is every old cell that drives a changed net. On placement estimates some frozen scan paths fall under the hold margin that the routed block meets, and without this the repair put five buffers into the lanes.
+* A frozen net whose met1 wire or via pad crosses a new, moved or resized cell, or passes one closer than the met1 spacing, loses its wires and is routed with the changed nets. The cell's met1 pins and inner met1 belong to no wire, so the router does not always mark such a place, while LVS and the kit's deck find the short or the spacing fault in the GDS.
 * The changed nets are routed with every other net held (``flow/autofocus/eco_route.tcl``, below).
 
 ``flow/autofocus/eco_critical.tcl`` runs first and lists every net on a path of the frozen block within 0.5 ns of failing at ss in func, clock nets included, from the frozen block's own extraction (``7_handshake.critical_nets``).
 
-The route runs in an OpenROAD session of its own (``flow/autofocus/eco_route_held.tcl``), from the stage's DEF and the global route's guides. Each net that keeps its wires becomes a special net, its segments, vias and patches copied into special wires, so that the router can neither move a frozen wire nor route across one. The nets on the critical list keep a free track on each side on met2 to met4, and along every run longer than 10 um three tracks on each side on its own layer and the same band on the next layer of its direction, so that no new wire runs beside them. Short met1 segments are left as they are, so that the pins of new cells beside such a net can still be reached. The router routes the rest on met1 to met4 for up to eight iterations, and the wires come back to the stage as the wire decoder's codes. The same router call in the stage's own session stops in its write-back of pin access points. A held net that the router still meets at a marker, often a frozen met1 wire over a new cell's pin, is routed again in a second round with the first round's nets held, unless it is a clock net or on the critical list.
+The route runs in an OpenROAD session of its own (``flow/autofocus/eco_route_held.tcl``), from the stage's DEF and the global route's guides. Each net that keeps its wires becomes a special net, its segments, vias and patches copied into special wires, so that the router can neither move a frozen wire nor route across one. The nets on the critical list keep a free track on each side on met2 to met4, and along every run longer than 10 um three tracks on each side on its own layer and the same band on the next layer of its direction, so that no new wire runs beside them. Short met1 segments are left as they are, so that the pins of new cells beside such a net can still be reached. The router routes the rest on met1 to met4 for up to eight iterations, and the wires come back to the stage as the wire decoder's codes. The same router call in the stage's own session stops in its write-back of pin access points. A held net that the router still meets at a marker is routed again in a further round with every other net held, unless it is a clock net or on the critical list. Once only such nets or routed ones are left at the markers, the routed nets there are routed again. There are at most four rounds.
 
 ``flow/autofocus/eco_handshake_finish.tcl`` then runs in a session of its own. It puts a diode beside each pin of a routed net that breaks an antenna rule and routes those nets again in the same way, patches the turned line buffers' pin joints from the frozen route's report, and fills, checks, extracts and streams ``7_handshake.gds`` as the final stage does.
 

@@ -182,4 +182,4 @@ The second is one register, for timing. The worst extracted setup path of the se
 
 The third is in the configuration handshake (S3 in *Autofocus block: design review*). A reset asserted inside the window of a capture or acknowledge edge could tear the core's copy of the configuration or the ring's status copy. The core now passes a capture through four staging flops before it commits it, and the staging flops see both resets, and the ring's half of the handshake sees ``rst_n``, only through a sampled ``reset_sync``, which changes at clock edges. The toggles of both halves still clear at once, so that a reset while one clock is stopped still restarts both halves together. This costs 43 flip-flops, and after a core reset ``img_tready`` rises one ``ring_clk`` period and four ``clk`` cycles later (about 100 ns). The timed test is ``scripts/reset_window``, a gate-level simulation of ``config_ring`` with the cells' SDF delays in which each reset falls across the capture and acknowledge edges.
 
-The third change is made as an ECO on the routed block of the fifth release build, which the frozen RTL and flow rebuild. ``rtl/`` and ``tb/`` keep the frozen RTL and testbench, and ``eco/config_handshake.patch`` carries the change to ``config_ring.sv``, ``reset_sync.sv`` and the testbench. The ECO stage keeps 335 of ``config_ring``'s 348 cells, removes 13 and adds 100 (the patched synthesis's 97 and three select inverters), with two clock leaf buffers, one repair buffer, one hold buffer and ten antenna diodes. It routes the 174 nets whose pins changed, with every other net held, and 17 held nets that the router still met at a marker. Every other cell keeps its place and every other net its wires (flow library notes, section "Functional ECO"). The block that this specification describes, and that is handed off, is the changed one.
+The third change is made as an ECO on the routed block of the fifth release build, which the frozen RTL and flow rebuild. ``rtl/`` and ``tb/`` keep the frozen RTL and testbench, and ``eco/config_handshake.patch`` carries the change to ``config_ring.sv``, ``reset_sync.sv`` and the testbench. The ECO stage keeps 335 of ``config_ring``'s 348 cells, removes 13 and adds 100 (the patched synthesis's 97 and three select inverters), with two clock leaf buffers, one repair buffer, one hold buffer and ten antenna diodes. It routes the 174 nets whose pins changed and 11 frozen nets whose met1 runs across or beside a new cell, with every other net held, and then, in three more rounds, the nets that the router still met at a marker. Every other cell keeps its place and every other net its wires (flow library notes, section "Functional ECO"). The block that this specification describes, and that is handed off, is the changed one.

@@ -44,6 +44,15 @@ foreach net [$block getNets] {
   set copy [odb::dbWire_create $net 1]
   $copy append [$net getWire]
 }
+# Each frozen cell's type, place and orientation, so that new, moved and
+# resized cells can be told apart after the edits.
+proc cell_site {inst} {
+  return "[[$inst getMaster] getName]@[join [$inst getLocation] ,],[$inst getOrient]"
+}
+set frozen_sites [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_sites [cell_site $inst] 1
+}
 remove_fillers
 global_route -start_incremental
 
@@ -712,6 +721,130 @@ foreach net [$block getNets] {
   if {$copy ne "NULL"} { odb::dbWire_destroy $copy }
   incr rerouted
 }
+
+# FROZEN WIRES BESIDE NEW CELLS
+# The legalizer puts new cells on free sites, and a frozen met1 wire can run
+# across such a site. It then touches the cell's met1 pin or inner met1, or
+# passes closer than the met1 spacing, and the router's markers miss it
+# because the cell's shapes belong to no wire. Such a net is routed again
+# with the changed nets.
+proc placed_box {inst box} {
+  set bbox [$inst getBBox]
+  set x [$bbox xMin]
+  set y [$bbox yMin]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch -- [$inst getOrient] {
+    R0 { set rect [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+    MX { set rect [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
+    MY { set rect [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+    R180 { set rect [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
+    default { eco_error "[$inst getName]: orientation [$inst getOrient] is not handled" }
+  }
+  return [list [$box getTechLayer] {*}$rect]
+}
+
+# Cell shapes are sorted into 10 um bins, and a wire's met1 rectangles,
+# its via pads too, are compared with the shapes in the bins they touch.
+proc bins_of {x0 y0 x1 y1} {
+  set bins {}
+  for {set i [expr {$x0 / 10000}]} {$i <= $x1 / 10000} {incr i} {
+    for {set j [expr {$y0 / 10000}]} {$j <= $y1 / 10000} {incr j} {
+      lappend bins $i,$j
+    }
+  }
+  return $bins
+}
+
+proc wire_near_shapes {net bins layer clearance} {
+  set name [$net getName]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin [$net getWire]
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {!$near && [$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set rects {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $layer} continue
+          lappend rects [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+        }
+      } elseif {[$shape getTechLayer] eq $layer} {
+        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        foreach bin [bins_of [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]] {
+          if {![dict exists $bins $bin]} continue
+          foreach cell_shape [dict get $bins $bin] {
+            lassign $cell_shape pin_net a0 b0 a1 b1
+            if {$pin_net eq $name} continue
+            if {$x1 + $clearance > $a0 && $x0 - $clearance < $a1 && $y1 + $clearance > $b0 && $y0 - $clearance < $b1} {
+              set near 1
+              break
+            }
+          }
+          if {$near} break
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $near
+}
+
+set tech [$db getTech]
+set met1 [$tech findLayer met1]
+set clearance [$met1 getSpacing]
+set cell_shapes {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_sites [cell_site $inst]]} continue
+  set master [$inst getMaster]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [[$inst findITerm [$mterm getName]] getNet]
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend cell_shapes [list $net_name {*}[placed_box $inst $box]]
+      }
+    }
+  }
+  foreach box $boxes {
+    lappend cell_shapes [list "" {*}[placed_box $inst $box]]
+  }
+}
+set bins [dict create]
+foreach shape $cell_shapes {
+  lassign $shape net_name layer x0 y0 x1 y1
+  if {$layer ne $met1} continue
+  foreach bin [bins_of $x0 $y0 $x1 $y1] {
+    dict lappend bins $bin [list $net_name $x0 $y0 $x1 $y1]
+  }
+}
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[wire_near_shapes $net $bins $met1 $clearance]} { lappend crossing $net }
+}
+foreach net $crossing {
+  if {[$net getSigType] eq "CLOCK"} { eco_error "clock net [$net getName] runs beside a new cell" }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "handshake: [llength $crossing] frozen nets run on met1 across or beside new cells and are routed again: [lmap net $crossing { $net getName }]"
+
 # A pin that stopped the router with DRT-1231 on an earlier attempt has its
 # net routed again from its guide, as in the timing ECO stage.
 set release_file $out_dir/$stage.release

@@ -8,31 +8,45 @@
 proc route_changed_nets {report {iterations 8}} {
   global block out_dir stage
   set violations [held_route $report $iterations [file rootname [file rootname $report]].held_route]
+  set base [file rootname $report]
 
   # Where a routed net still meets a held net at a marker, often a frozen
-  # met1 wire over a new cell's pin, that held net is routed again in a
-  # second round, with the nets of the first round held. Clock nets and the
-  # nets on the frozen block's critical paths keep their wires.
+  # met1 wire over a new cell's pin, the held net is routed again in a
+  # further round with every other net held. Clock nets and the nets on the
+  # frozen block's critical paths keep their wires, so once only such nets
+  # or routed ones are left at the markers, the routed nets there go again.
+  # There are at most four rounds.
   set critical [dict create]
   set handle [open $out_dir/$stage.critical_nets]
   foreach name [split [string trim [read $handle]] "\n"] {
     dict set critical $name 1
   }
   close $handle
-  set released {}
-  foreach name [marker_nets $report] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    if {[dict exists $::routed_nets $name] || [dict exists $critical $name]} continue
-    odb::dbWire_destroy [$net getWire]
-    lappend released $name
+  for {set round 2} {$round <= 4 && $violations > 0} {incr round} {
+    set held {}
+    set routed {}
+    foreach name [marker_nets $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[dict exists $::routed_nets $name]} {
+        lappend routed $name
+      } elseif {[$net getSigType] eq "SIGNAL" && ![dict exists $critical $name]} {
+        lappend held $name
+      }
+    }
+    set released $held
+    if {![llength $released]} { set released $routed }
+    if {![llength $released]} break
+    foreach name $released {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      dict set ::routed_nets $name $net
+    }
+    puts "handshake: round $round routes again [llength $released] nets at the router's markers: [lrange $released 0 9]"
+    set report $base.round$round.rpt
+    set violations [held_route $report $iterations [file rootname $base].round${round}_route]
   }
-  if {![llength $released]} { return $violations }
-  puts "handshake: [llength $released] held nets at the router's markers are routed again: [lrange $released 0 9]"
-  foreach name $released {
-    dict set ::routed_nets $name [$block findNet $name]
-  }
-  return [held_route [file rootname $report].release.rpt $iterations [file rootname [file rootname $report]].release_route]
+  return $violations
 }
 
 proc marker_nets {report} {
