@@ -747,3 +747,13 @@ One row for each run that decided something. Slacks are setup at ss, 1.60 V, 100
      - 26,502 in sign-off's count; 12,567 markers of the kit's deck over the SRAMs (12,469 on the changed block), 19 via.1a and 18 via3.2 among them
      - 660,936 (signoff; 53,444 cells at synthesis)
      - macro_drc.rst
+   * - handshake ECO with frozen wires beside new cells routed again, four held-route rounds
+     - 25cdc12
+     - GDS and signoff run (24 checks pass; routing, antenna, drc, lvs, slack, electrical open), ``make -k own-checks-handshake``
+     - -0.244 (func, extracted); -0.540 recovery in func, -0.992 in shift and capture
+     - -0.870 (7_handshake, ss)
+     - met in every mode and corner (+0.039, sign-off)
+     - 20,861 (frozen; 185 nets routed by the ECO, then 15, 4 and 2 in three more rounds)
+     - 26,501 in sign-off's count (26,686 on the frozen block), 6,215 shorts; 342 LVS shorts; 8,689 m1.2 (8,685 frozen)
+     - 660,939 (signoff; 53,444 cells at synthesis)
+     - eco_shorts.rst
